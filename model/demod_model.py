@@ -4,16 +4,19 @@ from __future__ import annotations
 
 import math
 import random
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 
 FIR_TAPS = [-28, -366, -880, -722, 1373, 5944, 11686, 15761,
             15761, 11686, 5944, 1373, -722, -880, -366, -28]
 
-CORDIC_TABLE = [131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
-                652, 326, 163, 81, 41, 20, 10, 5]
+CORDIC_TABLE = [2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860,
+                10430, 5215, 2608, 1304, 652, 326, 163, 81]
 
 MAX_BINS = 2048
+DITHER_RESET = 1
+DITHER_STEPS = 20
+DITHER_MASK = (1 << 31) - 1
 PULSE_COUNT_BITS = 21
 SAMPLE_MIN = -(1 << 13)
 SAMPLE_MAX = (1 << 13) - 1
@@ -85,10 +88,6 @@ def redundant_sign_bits(x: int, bits: int) -> int:
     if count < 0:
         raise OverflowError(f"{x} does not fit in {bits} bits")
     return count
-
-
-def sign(x: int) -> int:
-    return (x > 0) - (x < 0)
 
 
 # Mixer and filter
@@ -165,17 +164,26 @@ def renormalize(e, s: int) -> tuple[tuple[int, int], int]:
     return (e[0], e[1]), s
 
 
-def offset_step(a: int, e: int, g: int) -> int:
-    diff = a - e
-    step = rnd(diff, g)
-    if step == 0 and diff != 0:
-        step = sign(diff)
-    return e + step
+def dither_advance(x: int, steps: int = DITHER_STEPS) -> int:
+    """The dither register after the given number of steps of x^31 + x^28 + 1."""
+    for _ in range(steps):
+        x = ((x << 1) & DITHER_MASK) | (((x >> 30) ^ (x >> 27)) & 1)
+    return x
 
 
-def offset_update(e, s: int, product, g: int) -> tuple[tuple[int, int], int]:
+def dither_values(x: int, g: int) -> tuple[int, int]:
+    """u_I = x[g-1:0] and u_Q = x[g+9:10]."""
+    field = (1 << g) - 1
+    return x & field, (x >> 10) & field
+
+
+def offset_step(a: int, e: int, g: int, u: int) -> int:
+    return e + ((a - e + u) >> g)
+
+
+def offset_update(e, s: int, product, g: int, u) -> tuple[tuple[int, int], int]:
     a = offset_input(product, s)
-    updated = (offset_step(a[0], e[0], g), offset_step(a[1], e[1], g))
+    updated = (offset_step(a[0], e[0], g, u[0]), offset_step(a[1], e[1], g, u[1]))
     return renormalize(updated, s)
 
 
@@ -209,17 +217,17 @@ def cordic_angle(r) -> int:
     if r_i < 0:
         r_i = -r_i
         r_q = -r_q
-        z = wrap(1 << 19, 20)
-    x = wrap(r_i * 8, 21)
-    y = wrap(r_q * 8, 21)
+        z = wrap(1 << 23, 24)
+    x = wrap(r_i * 32, 23)
+    y = wrap(r_q * 32, 23)
     for i, step in enumerate(CORDIC_TABLE):
         if y >= 0:
-            x, y = wrap(x + (y >> i), 21), wrap(y - (x >> i), 21)
-            z = wrap(z + step, 20)
+            x, y = wrap(x + (y >> i), 23), wrap(y - (x >> i), 23)
+            z = wrap(z + step, 24)
         else:
-            x, y = wrap(x - (y >> i), 21), wrap(y + (x >> i), 21)
-            z = wrap(z - step, 20)
-    return wrap(rnd(z, 4), 16)
+            x, y = wrap(x - (y >> i), 23), wrap(y + (x >> i), 23)
+            z = wrap(z - step, 24)
+    return wrap(rnd(z, 8), 16)
 
 
 def angle_of(r, zero: bool) -> int:
@@ -304,6 +312,7 @@ class BinTrace:
     angle: int
     word: int
     phase: int
+    dither: int
 
 
 class Demod:
@@ -317,6 +326,7 @@ class Demod:
 
     def reset_core(self) -> None:
         self.pulse_count = 0
+        self.dither_state = DITHER_RESET
         self.next_mode = PRIMING
         self.mode = None
         self.config = Config()
@@ -345,6 +355,18 @@ class Demod:
             if len(word) != 4 or not all(SAMPLE_MIN <= x <= SAMPLE_MAX for x in word):
                 raise ValueError(f"word {w} is not four 14-bit samples")
 
+        z = filter_words(words, last_word)
+        values = []
+        for b in range(cfg.bins):
+            first = cfg.gate_delay + b * k_words
+            values.append(bin_value(z[first:first + k_words], cfg.k_log2, cfg.bin_gain))
+        return self.pulse_from_values(cfg, values)
+
+    def pulse_from_values(self, cfg: Config, values) -> list[int]:
+        """The pulse with bin values v given directly, bypassing filter and averager."""
+        cfg.check()
+        if len(values) != cfg.bins:
+            raise ValueError("one bin value per bin")
         mode = self.mode_for(cfg)
         self.mode = mode
         self.config = Config(cfg.gate_delay, cfg.bins, cfg.k_log2,
@@ -354,21 +376,21 @@ class Demod:
         else:
             self.pulse_count = (self.pulse_count + 1) % (1 << PULSE_COUNT_BITS)
 
-        z = filter_words(words, last_word)
-        beats = []
         self.trace = []
-        for b in range(cfg.bins):
-            first = cfg.gate_delay + b * k_words
-            v = bin_value(z[first:first + k_words], cfg.k_log2, cfg.bin_gain)
-            beats.append(self._bin(b, v, mode, cfg.offset_gain))
-
+        beats = [self._bin(b, v, mode, cfg.offset_gain) for b, v in enumerate(values)]
         self.next_mode = SEEDING if mode == PRIMING else TRACKING
         return beats
 
     def _bin(self, b: int, v, mode: str, g: int) -> int:
-        p_old = self.p[b]
-        e_old = self.e[b]
-        s_old = self.s[b]
+        if mode == PRIMING:
+            p_old, e_old, s_old = (0, 0), (0, 0), 0
+        else:
+            p_old, e_old, s_old = self.p[b], self.e[b], self.s[b]
+
+        # The dither register steps for every closing bin, whatever the mode.
+        self.dither_state = dither_advance(self.dither_state)
+        dither = self.dither_state
+
         product = diff_product(v, p_old)
         d, n = normalize(product)
         r, zero = rotate(d, e_old)
@@ -382,7 +404,8 @@ class Demod:
             angle = 0
             phase = self.phase[b]
         else:
-            e_new, s_new = offset_update(e_old, s_old, product, g)
+            e_new, s_new = offset_update(e_old, s_old, product, g,
+                                         dither_values(dither, g))
             angle = angle_of(r, zero)
             phase = unwrap(self.phase[b], angle)
 
@@ -392,7 +415,7 @@ class Demod:
         self.phase[b] = phase
         tdata = pack_tdata(phase, b, self.pulse_count)
         self.trace.append(BinTrace(v, p_old, product, n, d, e_old, s_old,
-                                   r, zero, angle, self.memory_word(b), phase))
+                                   r, zero, angle, self.memory_word(b), phase, dither))
         return tdata
 
 
@@ -406,14 +429,12 @@ def beat_word(target: complex) -> tuple[int, int, int, int]:
 
 def beat_words(cfg: Config, targets, noise: float = 0.0, seed: int | None = None,
                dc: float = 0.0, extra: int = 0) -> list[tuple[int, int, int, int]]:
-    """ADC words for one pulse with a beat phasor per bin.
+    """ADC words for one pulse, targets[b] being the beat phasor of bin b in ADC LSB.
 
-    targets[b] is the complex amplitude of the beat in ADC LSB for bin b, so
-    the filter gives z close to 2 * targets[b]. The phasor of bin b is applied
-    from one word before its first word, which centres the filter's group delay
-    on the bin. With K = 1 the filter still blends neighbouring bins, so a test
-    that wants an exact phase keeps neighbours alike. noise is the rms of white
-    Gaussian noise per sample, dc an ADC offset.
+    The filter gives z close to 2 * targets[b]. Each bin's phasor starts one
+    word early to center the filter delay on the bin, yet at K = 1 neighboring
+    bins still blend, so a test that needs an exact phase keeps neighbors
+    alike. noise is the rms per sample, dc an ADC offset.
     """
     if len(targets) != cfg.bins:
         raise ValueError("one target per bin")
