@@ -52,8 +52,8 @@ decimation. The coefficients are
 
     h[0..7] = -28, -366, -880, -722, 1373, 5944, 11686, 15761
 
-and h[8..15] mirror them. The response is -3 dB at 0.1 fs and at least
-56 dB down from 0.275 fs, with exact zeros at fs/4 and fs/2. The odd and the
+and h[8..15] mirror them. The response is -3 dB at 0.098 fs and at least
+55 dB down from 0.275 fs, with exact zeros at fs/4 and fs/2. The odd and the
 even taps each sum to 32,768, so I and Q see the same gain. For the pulse
 word w the filter output is
 
@@ -61,7 +61,7 @@ word w the filter output is
     acc_Q = sum over even k of h[k] * Im(y[4w+3-k])
     z = (sat16(rnd(acc_I, 14)), sat16(rnd(acc_Q, 14)))
 
-where y is the mixed sample. A full-scale beat gives |z| of about 16,380. The
+where y is the mixed sample. A full-scale beat gives ``|z|`` of about 16,380. The
 filter history is cleared by an accepted trigger: samples of words before the
 trigger word count as zero, so no bin sees a sample from before its trigger.
 The filter spans four words, so the gate delay is at least three words.
@@ -106,12 +106,24 @@ not depend on the angle. With gain 2^-g (g = 4 to 10) the update of each
 component is
 
     diff = a - e
-    step = rnd(diff, g)
-    if step = 0 and diff != 0: step = sign(diff)
+    step = (diff + u) >> g        (arithmetic shift, so floor)
     e' = e + step
 
-The one-LSB step removes the dead band, so a constant input is reached
-exactly. Then e' is renormalized, with m the larger of |e'_I| and |e'_Q|:
+where u is a dither in [0, 2^g). Its expected value makes the expected step
+exactly diff / 2^g, so the estimate is an unbiased exponential average with
+no dead band. A rounded step would stop e anywhere in a band about 2^g LSB
+wide whenever the input alternates (0 and 40 degrees, say), and the unwrap
+would integrate the error. The step never carries e past a, so e' needs no
+saturation.
+
+The dither comes from a 31-bit linear feedback shift register x with the
+polynomial x^31 + x^28 + 1. One step is x = {x[29:0], x[30] ^ x[27]}. A core
+reset sets x to 1. For every bin that closes, in any mode, x first advances
+by 20 steps, and the update of that bin then uses u_I = x[g-1:0] and
+u_Q = x[g+9:10]. The 20 new bits are each the XOR of two older bits, so the
+advance is one level of logic.
+
+Then e' is renormalized, with m the larger of ``|e'_I|`` and ``|e'_Q|``:
 
 * m >= 2^14 and s < 15: s' = s + 1, e'' = rnd(e', 1);
 * m < 2^12 and s > 0: s' = s - 1, e'' = e' * 2;
@@ -135,15 +147,21 @@ Y = R * 2^n_r, and r = sat16(rnd(Y, 17)). A zero R sets the zero flag.
 The angle comes from a CORDIC in vectoring mode.
 
 1. Fold: if r_I < 0, negate both components and start the angle at pi.
-2. x = r_I * 8 and y = r_Q * 8 in 21 bits. The angle accumulator z has
-   20 bits with LSB pi/2^19.
+2. x = r_I * 32 and y = r_Q * 32 in 23 bits. The angle accumulator z has
+   24 bits with LSB pi/2^23.
 3. For i = 0 to 15, with arithmetic shifts and both updates from the old
    x and y: if y >= 0, x += y >> i, y -= x >> i, z += T[i]; otherwise
    x -= y >> i, y += x >> i, z -= T[i].
-   T[i] = round(atan(2^-i) * 2^19 / pi) = 131072, 77376, 40884, 20753,
-   10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5.
-4. The angle is rnd(z, 4) modulo 2^16, a signed 16-bit value with LSB
+   T[i] = round(atan(2^-i) * 2^23 / pi) = 2097152, 1238021, 654136,
+   332050, 166669, 83416, 41718, 20860, 10430, 5215, 2608, 1304, 652, 326,
+   163, 81.
+4. The angle is rnd(z, 8) modulo 2^16, a signed 16-bit value with LSB
    pi/32768.
+
+The guard bits set the mean error, which the unwrap integrates on every
+pulse. With 3 guard bits in x and y and 4 in z the CORDIC read +0.08 LSB
+high on average, mostly from half-up ties of a z that is always even. With 5
+and 8 guard bits it reads +0.004 LSB (model, 100,000 random r).
 
 A zero flag gives angle zero. The angle is also zero on the priming and
 seeding pulses.
@@ -171,15 +189,15 @@ Memory words
 Lane j (0 to 3) holds the bins with b mod 4 = j at address b div 4, in one
 512x64 and one 512x32 SRAM.
 
-==========  ===============
+===========  ===============
 64-bit bits  field
-==========  ===============
-[13:0]      p_I
-[27:14]     p_Q
-[43:28]     e_I
-[59:44]     e_Q
-[63:60]     s
-==========  ===============
+===========  ===============
+[13:0]       p_I
+[27:14]      p_Q
+[43:28]      e_I
+[59:44]      e_Q
+[63:60]      s
+===========  ===============
 
 The 32-bit word holds the phase.
 
@@ -214,20 +232,20 @@ gap in ``adc_valid`` delays when a bin closes, never how long it takes
 afterwards. The latency is 22 cycles for every bin and every K: the bin
 closes on the word sampled at E0, and the framer samples its beat at E22.
 
-=====  ==============================================
-edge   register loaded
-=====  ==============================================
-E0     ADC port register
-E1-E3  filter products, compression, rounding (z at E3)
-E4     bin value v; previous word (p, e, s) from the lane
-E5-E7  P = v * conj(p): products, add and sign count, shift and
-       rounding (d, a at E7)
-E8-E10 R = d * conj(e) in the same three steps, (e'', s'') at E10
-E11    quadrant fold
-E12-19 CORDIC, two iterations a stage; phase of the bin from the lane at E19
-E20    angle rounding and phase add
-E21    output register
-=====  ==============================================
+======  ==============================================================
+edge    register loaded
+======  ==============================================================
+E0      ADC port register
+E1-E3   filter products, compression, rounding (z at E3)
+E4      bin value v; previous word (p, e, s) from the lane
+E5-E7   P = v * conj(p): products, add and sign count, shift and
+        rounding (d, a at E7)
+E8-E10  R = d * conj(e) in the same three steps, (e'', s'') at E10
+E11     quadrant fold
+E12-19  CORDIC, two iterations a stage; phase of the bin from the lane at E19
+E20     angle rounding and phase add
+E21     output register
+======  ==============================================================
 
 Memory schedule
 ---------------
@@ -241,6 +259,68 @@ from the close as well. When a read and a write meet on one macro in one
 cycle the read goes first and the write follows one cycle later, a cycle that
 is always free because accesses to a lane are at least four cycles apart.
 
+Read after write across pulses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bin is written once per pulse and read once by the next pulse, so we
+have to show that the write always lands before that read. We count edges
+from C, the edge E0 of bin 0's closing word in one pulse, and use two
+figures of the lane and control RTL:
+
+* W, the write offset. The 64-bit word of a bin is written at the SRAM edge
+  E(W) after its close, or at E(W + 1) when a read takes that cycle. The new
+  word is registered at E10 and passes the register beside the macro, so
+  W is at least 12.
+* L_read, the read lead. The next pulse reads bin 0's word at the SRAM edge
+  L_read edges before that bin's close, at full valid. A read counted in
+  valid words only moves later when ``adc_valid`` drops.
+
+The worst case is one bin at K = 1 with the next trigger exactly at the
+minimum interval. The first pulse ends at C + 22, when the framer samples
+the beat of bin 0, so the earliest next trigger word is sampled at C + 23,
+and its bin 0 closes D words later:
+
+    C' >= C + 23 + D
+
+    read edge = C' - L_read >= C + D + 23 - L_read
+
+    latest write edge = C + W + 1
+
+For more bins or a larger K, C' moves later by (N*K - 1) edges, and gaps
+in ``adc_valid`` in either pulse only move C' later too. The read must come
+at least one edge after the latest write:
+
+    (C + D + 23 - L_read) - (C + W + 1) >= 1
+
+    L_read < D + 22 - W
+
+The rule allows for the one-cycle deferral, so it holds at every N. At the
+smallest gate delay, D = 3, it reads L_read < 25 - W, and the margin in
+edges is 25 - W - L_read. With the smallest write offset, W = 12, the lead
+must stay below 13.
+
+The control and lane RTL give these figures:
+
+=========================  ================================================
+figure                     value
+=========================  ================================================
+W (64-bit word)            12: ``next_word`` at E10, lane port register at
+                           E11, SRAM edge E12 (E13 when deferred)
+L_read (64-bit word)       0: the read is issued three valid words ahead,
+                           so at full valid the SRAM reads on the close's
+                           own E0
+margin at D = 3            25 - 12 - 0 = 13 edges
+phase word                 W = 22, read at E16 (L_read = -16), margin 19
+=========================  ================================================
+
+Note that the read of bin 0 cannot be issued before its trigger is
+accepted, so L_read is also bounded by the D + K - 1 words from the
+trigger word to bin 0's close. The phase word follows the same rule with
+its own W and a negative lead, because it is read after the close (so that
+it reaches E19) and written after E20. Its margin is therefore much wider.
+The testbench asserts read after write on every read, and one of its runs
+drives one bin at the minimum interval.
+
 Clocks and resets
 -----------------
 
@@ -249,3 +329,278 @@ asynchronous to each other. ``core_rst_n`` and ``ring_rst_n`` are active low,
 assert asynchronously and release through a two-stage synchronizer in their
 own domain. Each reset must be held low for at least four ``ring_clk``
 periods (160 ns) with both clocks running.
+
+Resets
+~~~~~~
+
+Each reset clears its own domain and nothing else. While a domain is in
+reset no port in it accepts anything. A trigger is neither accepted nor
+counted during a core reset, and ``m_axis_tvalid`` stays low. During a ring
+reset ``ring_shift``, ``ring_update`` and ``ring_capture`` are ignored and
+``ring_out`` is low.
+
+=====================  ==========================================  ==========================================
+effect                 ``core_rst_n`` alone                        ``ring_rst_n`` alone
+=====================  ==========================================  ==========================================
+cleared                pipeline valid bits, pulse state, word,     ring register, update request,
+                       gate and bin counters, pulse count,         ``update_refused``, status mirror,
+                       dropped-trigger count, working              ring side of the status handshake
+                       configuration (to its defaults), core side
+                       of both handshakes
+kept                   SRAM contents, status snapshot register,    configuration holding register, the whole
+                       the whole ring side                         core, including a pulse in progress
+running pulse          ends at once, ``m_axis_tvalid`` falls with  continues unchanged
+                       the reset and the pulse gets no ``tlast``
+afterwards             the next accepted pulse is priming, and an  a pending update not yet adopted is
+                       update still pending is adopted with it     withdrawn, unless the core accepts a
+                                                                   trigger within three ``core_clk`` cycles
+                                                                   of the reset, when it is adopted whole
+=====================  ==========================================  ==========================================
+
+Note that a configuration the core had already adopted goes back to the
+defaults with a core reset and has to be written again over the ring,
+because the holding register is no longer pending.
+
+Each reset must be held low for at least four ``ring_clk`` periods
+(160 ns) with both clocks running. Assertion clears the registers at once,
+but the far side of each handshake must also see the dropped request or
+acknowledge before the reset side can start a new transfer. That takes up
+to three edges of the slower clock (120 ns), and four periods leave one in
+hand.
+
+Each reset is released through ``demod_sync`` in its own domain. When
+``core_rst_n`` rises between two ``core_clk`` edges, the first and second
+rising edges after it clock the synchronizer, and the word sampled at the
+third edge is the first that can be an accepted trigger. The ring controls
+behave the same way on ``ring_clk``: the first taken are those sampled at
+the third ``ring_clk`` edge after ``ring_rst_n`` rises. In ``scan_mode`` the
+reset ports drive the internal resets directly.
+
+Configuration and status crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only two words cross between the clocks, each with a four-phase handshake
+through ``demod_sync``.
+
+The configuration goes from the ring to the core:
+
+1. A ring update with nothing pending loads the holding register from ring
+   register bits [34:0] and raises the request.
+2. The core sees the request. When it next accepts a trigger it copies the
+   holding register into its working configuration and raises the
+   acknowledge.
+3. The ring sees the acknowledge and drops the request.
+4. The core sees the request low and drops the acknowledge.
+
+The update stays pending from step 1 until the ring sees the acknowledge
+low again, and a second update in that time is refused. The holding
+register therefore only changes while the core cannot be copying it.
+
+The status goes the other way. The core loads its status fields into a
+snapshot register and raises its own request, the ring copies the snapshot
+into its mirror and acknowledges, and the core loads a new snapshot only
+after it has seen that acknowledge fall again. The transfers follow each other
+without pause, so a change in the core reaches the mirror within one round
+trip and the first half of the next. A synchronized edge acts within four
+cycles of the receiving clock (three for the synchronizer, one for the
+register it drives), so a round trip takes at most 8 ``ring_clk`` plus
+8 ``core_clk`` cycles (387 ns) and the whole bound is about 560 ns, under
+16 ``ring_clk`` periods.
+
+Neither word is ever cleared by the reset of the domain that writes it. A
+reset ends a transfer by dropping its request and leaves the word as it
+was. The far side either completes its copy of the whole word or sees the
+request fall and makes no copy, so a reset of one domain alone never hands
+the other a half-changed word. The ring's synchronizer of the
+configuration acknowledge is not reset. An update that the core has
+already adopted therefore stays pending through a ring reset until the core
+drops its acknowledge, and no new update can start under it.
+
+Size and power
+--------------
+
+The filter's tap count T is the one parameter that moves size. We plan
+T = 16, and 12, 20 or 24 taps are accepted after the first synthesis and
+placement, whichever lands nearest 32,000 placed cells. A step of four taps
+is one ADC word of history and moves the front end by about 1,500 cells
+(an estimate). A different T needs its own coefficient table with the
+properties given under Mixer and filter, and the minimum gate delay becomes
+T/4 - 1 words, which moves the offset of the ring's gate delay field with
+it. The filter keeps its three stages at every T, so latency and throughput
+do not change.
+
+Tap count and power (DR-4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front end runs on every word of a pulse at every K, while the
+differential, CORDIC and lanes only work once per bin. Its share therefore
+decides the K = 4 ratio, which has the least room. These are estimated
+shares of full-load standard-cell power (K = 1, 2,048 bins, minimum trigger
+interval) at 16 taps, until the first routed power run replaces them:
+
+=============================================  =========  =======  ======
+part                                           full load  K = 4    idle
+=============================================  =========  =======  ======
+front end                                      25%        25%      0%
+differential, rotation, CORDIC, lanes          60%        15%      0%
+clock tree above the gates, ungated registers  8%         8%       8%
+control, ring, leakage                         7%         5%       3%
+total                                          100%       53%      11%
+limit                                                     55%      15%
+=============================================  =========  =======  ======
+
+At 20 taps the front end grows to about 30.8% and the K = 4 ratio breaks
+the limit:
+
+    (30.8 + 15 + 8 + 5) / (30.8 + 60 + 8 + 7) = 58.8 / 105.8 = 55.6%
+
+The rule is that T is chosen, among the tap counts that keep K = 4 within
+55% of full load, as the one nearest 32,000 placed cells. A count above 16
+is only taken after a routed power run has shown its K = 4 ratio.
+
+Floorplan
+---------
+
+The core is a rectangle, 1.6 times as wide (east to west) as it is high,
+at a starting utilization of 54%:
+
+    core area = (standard-cell area + 919,300 um2) / 0.54
+
+    height = sqrt(core area / 1.6),  width = 1.6 * height
+
+The macro term is the eight SRAMs:
+
+===================================  =====  ================  ==========
+macro                                count  size (um)         area (um2)
+===================================  =====  ================  ==========
+``RM_IHPSG13_1P_512x64_c2_bm_bist``  4      784.48 x 191.34   600,410
+``RM_IHPSG13_1P_512x32_c2_bm_bist``  4      416.64 x 191.34   318,880
+total                                8                        919,290
+===================================  =====  ================  ==========
+
+For example, with 500,000 um2 of standard cells the core is
+1,419,300 / 0.54 = 2,628,300 um2, or 2,051 by 1,282 um, and the macros take
+35% of it. The first synthesis gives the real cell area, and the figures
+below are set from it.
+
+Macro rows
+~~~~~~~~~~
+
+The data flow runs west to east along a center band, with the front end
+nearest the ADC pins and the output register nearest the framer. The
+previous/offset macros line both sides of the band with their pins facing
+it, and the phase macros sit at the north and south edges.
+
+===========  =====================================  ===========  ======================
+row          macros                                 orientation  pins face
+===========  =====================================  ===========  ======================
+north edge   phase 0 and 1 (512x32), east half      R0           south, a port channel
+north inner  previous/offset 0 and 1 (512x64)       R0           south, the center band
+south inner  previous/offset 2 and 3 (512x64)       MX           north, the center band
+south edge   phase 2 and 3 (512x32), east half      MX           north, a port channel
+===========  =====================================  ===========  ======================
+
+The inner rows start 250 um from the west edge, which leaves a column for
+the front end beside the ADC pins. Macros in a row keep 40 um apart, so an
+inner row is 250 + 2 x 784.48 + 40 = 1,859 um long and the east column
+beside it is the core width less that (192 um in the example). If the core
+comes out narrower than 2 x 784.48 + 40 + 430 um, the west and east columns
+share what is left in the ratio 250 to 180. A 10 um halo keeps cells off
+every macro edge. The
+port channels are 60 um high, so the center band is
+
+    band = height - 4 x 191.34 - 2 x 60 = height - 885.4 um
+
+which is 396 um in the example. The phase rows end in line with the inner
+rows, so that the phase traffic runs along the port channels and down the
+east column into the east end of the band, where the unwrap stage and the
+output register sit. Each read-data register is placed in the first rows
+of cells facing its macro's pin edge, within 50 um of the pins.
+
+Pins
+~~~~
+
+====================================================  ======  ===============================
+ports                                                 edge    place
+====================================================  ======  ===============================
+``core_clk``, ``core_rst_n``, ``adc_*``               west    centered on the center band
+``m_axis_*``                                          east    within the center band
+``ring_*``, ``scan_*``                                south   west of the south phase row
+====================================================  ======  ===============================
+
+The flow writes the pin order, and the LEF carries it.
+
+Clock tree and gating
+~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters on the west edge and is buffered along the band to a
+root in the middle of the center band, from which the tree spreads north
+and south into the macro rows. Every buffer and gate drives at most eight
+sinks. Each SRAM clock pin is balanced against its read-data register,
+because the read path has the least room (see the budgets below).
+``ring_clk`` enters on the south edge and drives only the ring domain.
+
+Register groups (a pipeline stage, a lane port, a counter group) sit behind
+one ``sg13g2_slgcp_1`` each, instantiated through ``demod_icg`` and enabled
+by the group's valid or load condition. The stage valid bits, the ADC port
+register and the synchronizers run ungated, about 130 flops by the plan's
+count. The requirement is that at least 90% of flops are gated, and the
+plan's count gives over 95%. The valid bits stay ungated on purpose: a
+valid flop behind its own gate can load a one and never clear it.
+
+Power grid
+~~~~~~~~~~
+
+Standard cells are fed by Metal1 follow-pin rails, joined by stacked vias to
+vertical TopMetal1 straps. The TopMetal1 straps are the block's supply pins.
+Over each SRAM, horizontal Metal5 straps cross the macro's vertical Metal4
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join the TopMetal1 straps,
+and ``VDDARRAY!`` connects to VDD. Nothing of the block is drawn on
+TopMetal2, which belongs to the chip grid. The static IR drop must stay
+within 3% of 1.2 V, 36 mV, on each rail at the workload's power, fed at
+the crossings of an assumed chip TopMetal2 grid.
+
+Timing budgets
+--------------
+
+The budgets are taken at the slow corner (1.08 V, 125 C) with the 5% OCV
+derate, a setup uncertainty of 3% of the period (0.25 ns on ``core_clk``,
+1.2 ns on ``ring_clk``) and a hold uncertainty of 50 ps.
+
+Register to register, with about 0.8 ns for the clock-to-q and setup of a
+scan flop (the kit's slow Liberty at moderate slew and load):
+
+    (8.333 - 0.25 - 0.8) / 1.05 = 6.9 ns of logic and wire
+
+This is why a CORDIC stage holds two iterations and not three, since one
+iteration takes 2.3 to 2.7 ns.
+
+SRAM read, from the macro's clock-to-data of 6.48 ns:
+
+    6.48 x 1.05 + 0.25 = 7.05 ns,  8.333 - 7.05 = 1.28 ns
+
+The 1.28 ns must cover the wire to the read-data register, its setup and the
+skew between the macro clock pin and that register. We place the register
+beside the macro with nothing else on the path.
+
+ADC input, with 3.75 ns of input delay:
+
+    8.333 - 3.75 - 0.25 = 4.33 ns to the setup of the ADC port register
+
+Stream output, with 3.3 ns of output delay:
+
+    8.333 - 3.3 - 0.25 = 4.78 ns from the output register's clock to the pin
+
+Ring ports, with 20 ns of input and output delay:
+
+    40 - 20 - 1.2 = 18.8 ns
+
+The scan ports get half the 40 ns shift period. SRAM input hold is up to
+1.05 ns on ``A_DIN`` and 0.85 ns on ``A_ADDR`` at the slow corner, against
+about 0.3 ns of clock-to-q from the register beside the macro:
+
+    1.05 + 0.05 - 0.3 = 0.80 ns to add on A_DIN
+
+    0.85 + 0.05 - 0.3 = 0.60 ns to add on A_ADDR
+
+so each SRAM data and address input gets about one delay cell.

@@ -1,0 +1,188 @@
+Pahrump-DEMOD design review
+===========================
+
+Before design work the plan was checked against the requirements by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the data path's own hazards. Every fault that could be
+shown with a failing case is listed below with its fix. DR-13 to DR-15 were
+found later in the plan's arithmetic, and the specification carries their
+fixes too.
+
+Testbench runs are runs of ``tb/pahrump_demod_tb.sv``, model checks are in
+``model/test_model.py``, and flow runs are recorded in ``runs/``. A cell
+marked *planned* names a test that does not exist yet. Model checks are
+run with ``python3 model/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - An offset estimate without fraction bits has a dead band. At
+       g = 10 the update is zero while d - e lies within 512 LSB, so a
+       bin seeded at (4096, 0) with a drift of 0.1 rad per pulse sees
+       d - e = (-20, 409) and e never moves. The bin's phase then ramps by
+       a turn every 63 pulses.
+     - high
+     - e is held as a 16-bit mantissa with a per-bin exponent s on the
+       scale of the product, and a zero rounded step becomes a one-LSB
+       step (see DR-13 and DR-14).
+     - testbench: slow drift runs at g = 4 and g = 10, bit-exact
+       (planned). Model checks ``drift_tracked`` and
+       ``constant_offset_tracked``.
+   * - DR-2
+     - d and r overflow over a region, not at one code. At K = 8 full
+       scale, z = p = (32767, 32767) gives d_I = 65,532 at 2^-15, which
+       wraps to -4 and points d at pi. A saturated seeding d gives
+       r_I = 2^31, which wraps to -2^31.
+     - high
+     - d and r come from the full products, normalized by a shared power
+       of two, rounded and then saturated. The CORDIC takes r times 8 in
+       21 bits, room for its gain of 1.65 and the root 2 of a corner.
+     - testbench: full-scale run at K = 8 and opposite corners, bit-exact
+       (planned). Model checks ``opposite_corners`` and
+       ``rounding_and_saturation``.
+   * - DR-3
+     - Three CORDIC iterations per cycle do not fit. One iteration takes
+       2.3 to 2.7 ns at the slow corner, so three need 6.9 to 8.2 ns
+       against about 6.9 ns of logic budget.
+     - high
+     - Eight CORDIC stages of two iterations, the bin sum and the
+       quadrant fold in stages of their own. The latency becomes 22
+       cycles, one below the bound.
+     - flow: placement timing at the slow corner with scan flops, OCV and
+       uncertainty (planned)
+   * - DR-4
+     - The sizing rule can break the K = 4 power limit, because the front
+       end runs at every K. At 20 taps the K = 4 ratio is 55.6% and at
+       24 taps 57.8%, against 55%.
+     - high
+     - The tap count lands nearest 32,000 placed cells only among counts
+       that keep K = 4 within 55%. A count above 16 needs a routed power
+       run first.
+     - flow: power script on the routed netlist for idle, K = 4 and full
+       load (planned)
+   * - DR-5
+     - Weak and empty bins lose their angle. A fixed rounding of r leaves
+       a bin 20 dB down with r of plus or minus 1, and r = (0, 0) turns
+       every micro-rotation the same way, giving 99.9 degrees on the
+       seeding pulse and on every pulse after it.
+     - medium
+     - r is normalized before the CORDIC, and a zero flag forces angle
+       zero. atan2(0, 0) = 0 in the specification and the model.
+     - testbench: bins with zero input and at -20 dB, seeding angle zero
+       (planned). Model checks ``zero_bin``, ``weak_bin_angle`` and
+       ``seeding_pulse``.
+   * - DR-6
+     - One bin scale for every K clips at K = 8. Samples of
+       (7,700, 2,800) sum to (61,600, 22,400), clip to (32,767, 22,400)
+       and turn the angle from 20.0 to 34.4 degrees.
+     - medium
+     - The bin value is the sum times 2^G / K, rounded and saturated. At
+       G = 0 it is the mean at every K and cannot saturate.
+     - testbench: full scale at every K with G = 0 and G = 3 (planned).
+       Model check ``bin_gain_saturation``.
+   * - DR-7
+     - A write timed from a prefetched read moves away from its data when
+       ``adc_valid`` drops in between. A read of bin 9 two words early
+       followed by a five-cycle gap fires the write while the offset
+       update is still in flight.
+     - medium
+     - Writes are timed from the bin's close by its own valid bit. The
+       read lead counts valid words and the data waits in a holding
+       register. The read-after-write margin across pulses is derived in
+       the specification.
+     - testbench: ``adc_valid`` gaps in the gate delay, mid-bin, on the
+       closing word, between a read and its close, and in the drain, with
+       an assertion on read after write at one bin at the minimum
+       interval (planned)
+   * - DR-8
+     - A stage valid bit behind its own clock gate loads a one and never
+       clears it. At N = 4 the output holds bin 3 with ``tvalid`` high
+       until the next pulse, and at K = 4 every beat goes out four times.
+     - medium
+     - Valid bits run ungated, about 30 flops, and the gated share stays
+       above 90%.
+     - testbench: exactly N beats per pulse at N = 1 to 5 with K = 1 and
+       K = 4, ``tvalid`` low between pulses (planned)
+   * - DR-9
+     - A second ring update during one long pulse overwrites the holding
+       register while the core may be copying it, and mixes old and new
+       fields. A pulse of N = 2,048 at K = 8 lasts about 3,400 ring
+       cycles.
+     - medium
+     - An update while one is pending is refused and flagged in the
+       status. The core adopts the pending word when it accepts the next
+       trigger.
+     - testbench: two updates in one pulse, one configuration used, flag
+       read back over the ring (planned)
+   * - DR-10
+     - In idle the ungated ADC port register keeps sampling noise into the
+       filter's newest products, an estimated 3 to 7 points of full-load
+       power against a 4-point idle margin.
+     - medium
+     - The port register's sample outputs are ANDed with (trigger or pulse
+       running) ahead of the mixer.
+     - flow: idle ratio from the power script, at most 15% (planned)
+   * - DR-11
+     - The lane budget of 1,800 cells was used by its own registers before
+       about 1,270 tie cells on constant macro pins, about 480 hold delay
+       cells on SRAM inputs and the transport registers.
+     - medium
+     - Constant macro pins share their drivers, lanes are budgeted at
+       2,200 cells, and hold cells count in the placed total.
+     - flow: cell counts by unit at the first synthesis and placement
+       (planned)
+   * - DR-12
+     - The floorplan had no slack. Two 512x64 macros and a 40 um gap
+       filled 1,609 of 1,610 um, and the rows, channels and band summed to
+       1,275.4 um in a 1,275 um core.
+     - low
+     - The inner rows start 250 um from the west edge, the channels are
+       60 um, and every figure is set from the first synthesis by the
+       rules in the specification.
+     - flow: floorplan check in CI, macros inside the core, halos, pin
+       edges and orientation (planned)
+   * - DR-13
+     - Normalizing d on every pulse before the offset average gives each
+       phasor a length that depends on its angle, so the average leans
+       toward some angles. Differentials alternating between 0 and 40
+       degrees at constant amplitude gave a false turn every 52 pulses.
+     - high
+     - Each bin keeps an exponent s beside a 16-bit e, and the average
+       takes the product on that scale, so it averages the phasors
+       themselves with weights that do not depend on the angle.
+     - testbench: offset tracking run with alternating differentials
+       (planned). Model check ``alternating_differential``.
+   * - DR-14
+     - The update's dead band leaves a constant error that the unwrap
+       integrates. At g = 10 an offset of 0.006 rad rounds to a zero step
+       and is never tracked, so the phase gains a turn in about 1,050
+       pulses.
+     - high
+     - When the rounded step is zero and the difference is not, the step
+       is one LSB toward the input, so a constant input is reached
+       exactly.
+     - testbench: offset tracking run at g = 10 (planned). Model check
+       ``constant_offset_tracked``.
+   * - DR-15
+     - Rounding p to 14 bits wraps at positive full scale. v = 32767
+       gives 8192, which wraps to -8192, a half-turn jump.
+     - high
+     - p is saturated after rounding, p = sat14(rnd(v, 2)).
+     - testbench: full-scale run at G = 3 (planned). Model check
+       ``p_saturation``.
+
+Checked without a fault: the tdata split of 32 + 11 + 21 bits, the minimum
+trigger interval, one read and one write per lane every four cycles at
+K = 1, the minimum gate delay of the filter span less one word, the mixer
+signs, the macro area of 919,290 um2, the SRAM read path, the
+register-to-register, ADC input and stream output budgets, the IR drop of a
+TopMetal1 grid, the clock tree fanout of eight and the share of gated
+flops.

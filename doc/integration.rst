@@ -1,0 +1,155 @@
+Pahrump-DEMOD integration notes
+===============================
+
+``pahrump_demod`` is a flat hard macro in IHP SG13G2, one instance per
+sensing fiber. It sits between the ADC back end on its west side and the
+packet framer on its east side, and its configuration ring and scan ports
+leave on the south edge. These notes give what the chip needs to place,
+feed, clock and time the block. The port behaviour is in the interface
+description, and the arithmetic in the specification.
+
+Views
+-----
+
+The Makefile builds every view from a clean checkout of the repository.
+
+===========  ==================================================================
+view         contents
+===========  ==================================================================
+GDS          the routed block, standard cells and SRAMs merged
+LEF          abstract with outline, pins, pin order and obstructions
+Liberty      timing models of the block at the slow corner (1.08 V, 125 C) and
+             the fast corner (1.32 V, -40 C)
+netlist      final Verilog netlist, with the scan chains stitched
+SPEF         parasitics extracted from the routed block
+SDC          constraints of the functional mode (``func``) and of scan shift
+             (``shift``)
+===========  ==================================================================
+
+The README states whether the run that made the views passed sign-off, and
+gives the power figures for idle, K = 4 and full load from the routed
+netlist once that run exists.
+
+Placement and pins
+------------------
+
+The block is a rectangle about 1.6 times as wide as it is high. Its size is
+set from the first synthesis as the specification derives it, and the LEF
+gives the final outline.
+
+=========================================  ======  ============================
+ports                                      edge    place
+=========================================  ======  ============================
+``core_clk``, ``core_rst_n``, ``adc_*``    west    middle of the edge
+``m_axis_*``                               east    middle of the edge
+``ring_*``, ``scan_*``                     south   western part of the edge
+=========================================  ======  ============================
+
+The flow writes the pin order along each edge, and the LEF is the
+reference for it. Signals use Metal1 to Metal5 and TopMetal1, and the block
+draws nothing on TopMetal2, so chip routing and the chip grid can cross it
+on TopMetal2.
+
+Clocks and resets
+-----------------
+
+==============  ==========  ===================================================
+port            value       notes
+==============  ==========  ===================================================
+``core_clk``    120 MHz     comes in with the ADC data, west edge
+``ring_clk``    25 MHz      asynchronous to ``core_clk``, south edge
+``core_rst_n``  active low  asynchronous assert, released inside the block
+``ring_rst_n``  active low  asynchronous assert, released inside the block
+==============  ==========  ===================================================
+
+Each reset must be held low for at least 160 ns with both clocks running.
+The block releases each reset through its own synchronizer, so the chip
+needs no reset synchronizer of its own for it. The two resets may be
+asserted alone or together.
+
+The block's port constraints assume these boundary figures, which the chip
+must meet:
+
+=============  ====================================================================
+ports          the chip provides
+=============  ====================================================================
+``adc_*``      data at the block pins within 3.75 ns of the ``core_clk`` edge
+``m_axis_*``   wire to the framer and its setup within 3.3 ns
+``ring_*``     20 ns of the 40 ns ``ring_clk`` period, inputs and outputs alike
+``scan_*``     half of the 40 ns shift period
+=============  ====================================================================
+
+Output stream and time stamps
+-----------------------------
+
+Each bin gives one beat with ``m_axis_tvalid`` high for one cycle, in bin
+order, with ``m_axis_tlast`` on the last bin. There is no ``tready``, so the
+framer must take a beat in every cycle.
+
+=============  ===========================================
+tdata bits     content
+=============  ===========================================
+[31:0]         phase of the bin, 16 bits of turns and 16 of fraction
+[42:32]        bin index
+[63:43]        pulse count, 21 bits, wrapping
+=============  ===========================================
+
+The latency is 22 ``core_clk`` cycles for every bin and every K. It counts
+from the edge at which the block samples the word that closes a bin from
+``adc_data`` to the edge at which the framer samples that bin's beat. The framer can therefore
+stamp a beat sampled at edge X with the time of edge X - 22. For example,
+with a gate delay of 3 words, K = 1 and full valid, the beat of bin 0 is
+sampled 25 edges after the trigger word. This holds when the framer
+samples ``m_axis_*`` with its own registers on ``core_clk``. A register
+stage or a clock crossing on the chip adds to it.
+
+Configuration ring
+------------------
+
+The blocks on a ring are chained from ``ring_out`` to the next block's
+``ring_in``, and ``ring_shift``, ``ring_update`` and ``ring_capture`` go
+to every block alike. Each block adds 64 bits to the chain. ``ring_out``
+comes straight from a flop on ``ring_clk``, so the chip must keep the
+``ring_clk`` skew between neighbouring blocks within the hold margin that
+the Liberty gives for ``ring_in``. The 20 ns budgets above cover the wire
+between two blocks.
+
+Supply
+------
+
+The block's supply pins are its vertical TopMetal1 straps, VDD and VSS,
+placed as the LEF gives them. The chip's TopMetal2 grid must run across
+them and connect to every strap at each crossing. The block draws nothing
+on TopMetal2, so those crossings are the only connection, and the chip
+grid owns all the TopMetal2 spacing rules there, including the kit's rule
+of 5 um between wide TopMetal2 lines running side by side.
+
+The specification's limit of 3% static IR drop on each rail (36 mV at
+1.2 V) is shared between the levels, because the chip's drop down to the
+block pins and the block's own drop from its pins to the cells add. The
+block's sign-off measures its own share, fed at the crossings of an
+assumed chip TopMetal2 grid. The chip must keep its drop to the block pins
+within what that figure leaves of the 3%, and must cross the straps at
+least as densely as the assumed grid. The block's figure and the grid it
+assumed are recorded in ``runs/`` once the routed run has produced them.
+
+Scan
+----
+
+=================  ===========================================================
+port               use
+=================  ===========================================================
+``scan_mode``      static, low in functional use and high for scan test
+``scan_en``        shift enable of every scan flop
+``scan_in[7:0]``   chain inputs clocked by ``core_clk``
+``scan_in[8]``     chain input clocked by ``ring_clk``
+``scan_out[8:0]``  chain outputs, in the order of ``scan_in``
+=================  ===========================================================
+
+Scan is full, with mux-D flops, and no chain changes clock. In shift mode
+both clocks run at 25 MHz. With ``scan_mode`` high every clock gate is
+open, the internal resets follow ``core_rst_n`` and ``ring_rst_n``
+directly, and every SRAM enable is held low so shifting never writes a
+memory. The SRAMs themselves are not covered by scan, and their BIST
+inputs are tied off inside the block. The netlist gives the length of each
+chain.
