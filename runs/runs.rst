@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size design. Setup is at the
+slow corner, hold at the fast corner unless marked, both from the flow's
+own timing (placement parasitics before routing). A record of each run
+that decided something is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cells
+     - core area (um2)
+   * - :doc:`01 <01_first_placement>`
+     - 5d20a60
+     - detailed placement
+     - -0.406
+     - -4.609
+     - -0.704 (slow, before tree)
+     - 0 (trial global route)
+     - not routed
+     - 43,329
+     - 2,813,600
