@@ -28,7 +28,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=k4", "+test=idle"]
+    "plusargs": ["+test=workload", "+test=k4", "+test=idle", "+test=drift", "+test=range", "+test=gaps",
+                 "+test=ring", "+test=reset", "+test=handshake", "+test=random", "+test=long"]
   },
   "spec": "doc/spec.rst",
   "model": "model/demod_model.py",

@@ -31,10 +31,10 @@ run with ``python3 model/test_model.py``.
        a turn every 63 pulses.
      - high
      - e is held as a 16-bit mantissa with a per-bin exponent s on the
-       scale of the product, and a zero rounded step becomes a one-LSB
-       step (see DR-13 and DR-14).
-     - testbench: slow drift runs at g = 4 and g = 10, bit-exact
-       (planned). Model checks ``drift_tracked`` and
+       scale of the product, and the step is dithered so that its
+       expected value is exact (see DR-13 and DR-14).
+     - testbench run ``drift`` (slow drift at g = 4 and g = 10,
+       bit-exact). Model checks ``drift_tracked`` and
        ``constant_offset_tracked``.
    * - DR-2
      - d and r overflow over a region, not at one code. At K = 8 full
@@ -43,10 +43,10 @@ run with ``python3 model/test_model.py``.
        r_I = 2^31, which wraps to -2^31.
      - high
      - d and r come from the full products, normalized by a shared power
-       of two, rounded and then saturated. The CORDIC takes r times 8 in
-       21 bits, room for its gain of 1.65 and the root 2 of a corner.
-     - testbench: full-scale run at K = 8 and opposite corners, bit-exact
-       (planned). Model checks ``opposite_corners`` and
+       of two, rounded and then saturated. The CORDIC takes r times 32 in
+       23 bits, room for its gain of 1.65 and the root 2 of a corner.
+     - testbench run ``range`` (full scale at K = 8, opposite corners,
+       bit-exact). Model checks ``opposite_corners`` and
        ``rounding_and_saturation``.
    * - DR-3
      - Three CORDIC iterations per cycle do not fit. One iteration takes
@@ -57,7 +57,7 @@ run with ``python3 model/test_model.py``.
        quadrant fold in stages of their own. The latency becomes 22
        cycles, one below the bound.
      - flow: placement timing at the slow corner with scan flops, OCV and
-       uncertainty (planned)
+       uncertainty, -0.406 ns in run 01 (within 5% of the period)
    * - DR-4
      - The sizing rule can break the K = 4 power limit, because the front
        end runs at every K. At 20 taps the K = 4 ratio is 55.6% and at
@@ -66,8 +66,9 @@ run with ``python3 model/test_model.py``.
      - The tap count lands nearest 32,000 placed cells only among counts
        that keep K = 4 within 55%. A count above 16 needs a routed power
        run first.
-     - flow: power script on the routed netlist for idle, K = 4 and full
-       load (planned)
+     - run 01 gave 43,329 placed cells at 16 taps, so 12 taps were taken,
+       which also lowers the front end's K = 4 share. Power script on the
+       routed netlist (planned)
    * - DR-5
      - Weak and empty bins lose their angle. A fixed rounding of r leaves
        a bin 20 dB down with r of plus or minus 1, and r = (0, 0) turns
@@ -76,8 +77,8 @@ run with ``python3 model/test_model.py``.
      - medium
      - r is normalized before the CORDIC, and a zero flag forces angle
        zero. atan2(0, 0) = 0 in the specification and the model.
-     - testbench: bins with zero input and at -20 dB, seeding angle zero
-       (planned). Model checks ``zero_bin``, ``weak_bin_angle`` and
+     - testbench run ``range`` (zero bins, bins 20 dB down, seeding angle
+       zero). Model checks ``zero_bin``, ``weak_bin_angle`` and
        ``seeding_pulse``.
    * - DR-6
      - One bin scale for every K clips at K = 8. Samples of
@@ -86,7 +87,8 @@ run with ``python3 model/test_model.py``.
      - medium
      - The bin value is the sum times 2^G / K, rounded and saturated. At
        G = 0 it is the mean at every K and cannot saturate.
-     - testbench: full scale at every K with G = 0 and G = 3 (planned).
+     - testbench run ``range`` (full scale at every K with G = 0 and
+       G = 3).
        Model check ``bin_gain_saturation``.
    * - DR-7
      - A write timed from a prefetched read moves away from its data when
@@ -98,10 +100,11 @@ run with ``python3 model/test_model.py``.
        read lead counts valid words and the data waits in a holding
        register. The read-after-write margin across pulses is derived in
        the specification.
-     - testbench: ``adc_valid`` gaps in the gate delay, mid-bin, on the
-       closing word, between a read and its close, and in the drain, with
-       an assertion on read after write at one bin at the minimum
-       interval (planned)
+     - testbench run ``gaps`` (``adc_valid`` gaps in the gate delay,
+       mid-bin, on the closing word, between a read and its close, and in
+       the drain; one bin at the minimum interval, bit-exact), and RTL
+       assertions in ``demod_ctrl`` and ``demod_lane`` on read after
+       write
    * - DR-8
      - A stage valid bit behind its own clock gate loads a one and never
        clears it. At N = 4 the output holds bin 3 with ``tvalid`` high
@@ -109,8 +112,8 @@ run with ``python3 model/test_model.py``.
      - medium
      - Valid bits run ungated, about 30 flops, and the gated share stays
        above 90%.
-     - testbench: exactly N beats per pulse at N = 1 to 5 with K = 1 and
-       K = 4, ``tvalid`` low between pulses (planned)
+     - testbench run ``gaps`` (exactly N beats per pulse at N = 1 to 5
+       with K = 1 and K = 4, ``tvalid`` low between pulses)
    * - DR-9
      - A second ring update during one long pulse overwrites the holding
        register while the core may be copying it, and mixes old and new
@@ -120,8 +123,8 @@ run with ``python3 model/test_model.py``.
      - An update while one is pending is refused and flagged in the
        status. The core adopts the pending word when it accepts the next
        trigger.
-     - testbench: two updates in one pulse, one configuration used, flag
-       read back over the ring (planned)
+     - testbench run ``ring`` (two updates in one pulse, one
+       configuration used, flag read back over the ring)
    * - DR-10
      - In idle the ungated ADC port register keeps sampling noise into the
        filter's newest products, an estimated 3 to 7 points of full-load
@@ -129,7 +132,8 @@ run with ``python3 model/test_model.py``.
      - medium
      - The port register's sample outputs are ANDed with (trigger or pulse
        running) ahead of the mixer.
-     - flow: idle ratio from the power script, at most 15% (planned)
+     - flow: idle ratio from the power script on the routed netlist, at
+       most 15% (planned)
    * - DR-11
      - The lane budget of 1,800 cells was used by its own registers before
        about 1,270 tie cells on constant macro pins, about 480 hold delay
@@ -138,7 +142,7 @@ run with ``python3 model/test_model.py``.
      - Constant macro pins share their drivers, lanes are budgeted at
        2,200 cells, and hold cells count in the placed total.
      - flow: cell counts by unit at the first synthesis and placement
-       (planned)
+       (run 01, lanes 2,096 cells for four)
    * - DR-12
      - The floorplan had no slack. Two 512x64 macros and a 40 um gap
        filled 1,609 of 1,610 um, and the rows, channels and band summed to
@@ -147,8 +151,8 @@ run with ``python3 model/test_model.py``.
      - The inner rows start 250 um from the west edge, the channels are
        60 um, and every figure is set from the first synthesis by the
        rules in the specification.
-     - flow: floorplan check in CI, macros inside the core, halos, pin
-       edges and orientation (planned)
+     - flow: floorplan check in CI (``make check-floorplan``: macros
+       inside the core, halos, pin edges and orientation)
    * - DR-13
      - Normalizing d on every pulse before the offset average gives each
        phasor a length that depends on its angle, so the average leans
@@ -158,25 +162,40 @@ run with ``python3 model/test_model.py``.
      - Each bin keeps an exponent s beside a 16-bit e, and the average
        takes the product on that scale, so it averages the phasors
        themselves with weights that do not depend on the angle.
-     - testbench: offset tracking run with alternating differentials
-       (planned). Model check ``alternating_differential``.
+     - testbench run ``drift`` (alternating 0 and 40 degrees). Model
+       checks ``alternating_differential_g4`` and
+       ``alternating_differential_g10``.
    * - DR-14
      - The update's dead band leaves a constant error that the unwrap
        integrates. At g = 10 an offset of 0.006 rad rounds to a zero step
        and is never tracked, so the phase gains a turn in about 1,050
        pulses.
      - high
-     - When the rounded step is zero and the difference is not, the step
-       is one LSB toward the input, so a constant input is reached
-       exactly.
-     - testbench: offset tracking run at g = 10 (planned). Model check
-       ``constant_offset_tracked``.
+     - The step is (diff + u) >> g with a dither u in [0, 2^g) from a
+       31-bit LFSR, so its expected value is exactly diff / 2^g and no
+       dead band is left. A one-LSB step for a zero rounded step was
+       tried first in the model, and it still stopped e anywhere in a band
+       2^g LSB wide when the input alternates (17.2 degrees for 20 at
+       g = 10).
+     - testbench run ``drift`` (small constant offset at g = 10). Model
+       checks ``constant_offset_tracked`` and ``step_unbiased``.
+   * - DR-16
+     - The CORDIC's mean error adds up in the unwrap. With 3 guard bits in
+       x and y and 4 in z, the angle read +0.08 LSB high on average,
+       mostly because z was always even and half-up ties always rounded
+       up, so a quiet bin gained a turn in about 800,000 pulses.
+     - medium
+     - x and y carry 5 guard bits and z 8, which leaves a mean error of
+       +0.004 LSB over 100,000 random inputs.
+     - model check ``cordic_accuracy``; testbench runs bit-exact against
+       the model
    * - DR-15
      - Rounding p to 14 bits wraps at positive full scale. v = 32767
        gives 8192, which wraps to -8192, a half-turn jump.
      - high
      - p is saturated after rounding, p = sat14(rnd(v, 2)).
-     - testbench: full-scale run at G = 3 (planned). Model check
+     - testbench run ``range`` (bin values of 32765, 32766 and 32767 in I
+       and in Q, each followed by an unsaturated pulse). Model check
        ``p_saturation``.
 
 Checked without a fault: the tdata split of 32 + 11 + 21 bits, the minimum

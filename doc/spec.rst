@@ -45,26 +45,35 @@ n      real part    imaginary part
 3      0            x
 =====  ===========  ============
 
-The low-pass filter has 16 taps h[0..15], symmetric (h[k] = h[15-k]), fixed
+The low-pass filter has 12 taps h[0..11], symmetric (h[k] = h[11-k]), fixed
 16-bit signed coefficients that sum to 65,536, with exact nulls at fs/4 and
 fs/2 so that a DC offset of the ADC and the beat's image cancel after
 decimation. The coefficients are
 
-    h[0..7] = -28, -366, -880, -722, 1373, 5944, 11686, 15761
+    h[0..5] = -287, -292, 1344, 5524, 11147, 15332
 
-and h[8..15] mirror them. The response is -3 dB at 0.098 fs and at least
-55 dB down from 0.275 fs, with exact zeros at fs/4 and fs/2. The odd and the
-even taps each sum to 32,768, so I and Q see the same gain. For the pulse
-word w the filter output is
+and h[6..11] mirror them. The response is -3 dB at 0.089 fs and at least
+50 dB down from 0.275 fs (the highest stopband lobe is -50.03 dB, near
+0.329 fs), with exact zeros at fs/4 and fs/2. The odd and the even taps each
+sum to 32,768, so I and Q see the same gain. For the pulse word w the filter
+output is
 
     acc_I = sum over odd k of  h[k] * Re(y[4w+3-k])
     acc_Q = sum over even k of h[k] * Im(y[4w+3-k])
     z = (sat16(rnd(acc_I, 14)), sat16(rnd(acc_Q, 14)))
 
-where y is the mixed sample. A full-scale beat gives ``|z|`` of about 16,380. The
-filter history is cleared by an accepted trigger: samples of words before the
-trigger word count as zero, so no bin sees a sample from before its trigger.
-The filter spans four words, so the gate delay is at least three words.
+where y is the mixed sample. A full-scale beat gives ``|z|`` of about 16,380.
+The taps of one branch sum to 33,926 in magnitude, so ``|z|`` never exceeds
+16,963 and the saturation cannot act. The filter history is cleared by an
+accepted trigger: samples of words before the trigger word count as zero,
+so no bin sees a sample from before its trigger.
+
+The filter spans three words, the current pulse word and the two before it,
+so on its own it would allow a gate delay of two words. The minimum gate
+delay is nevertheless three words (the ring field holds D - 3). The control
+issues the read of a bin's previous word three valid words before the bin
+closes, and it cannot issue a read before the trigger is accepted. At K = 1
+bin 0 must therefore close on pulse word 3 or later.
 
 Range-bin averager
 ~~~~~~~~~~~~~~~~~~
@@ -419,15 +428,21 @@ drops its acknowledge, and no new update can start under it.
 Size and power
 --------------
 
-The filter's tap count T is the one parameter that moves size. We plan
-T = 16, and 12, 20 or 24 taps are accepted after the first synthesis and
-placement, whichever lands nearest 32,000 placed cells. A step of four taps
-is one ADC word of history and moves the front end by about 1,500 cells
-(an estimate). A different T needs its own coefficient table with the
-properties given under Mixer and filter, and the minimum gate delay becomes
-T/4 - 1 words, which moves the offset of the ring's gate delay field with
-it. The filter keeps its three stages at every T, so latency and throughput
-do not change.
+The filter's tap count T is the one parameter that moves size. The plan
+started from T = 16 and accepted 12, 20 or 24 taps after the first synthesis
+and placement, whichever lands nearest 32,000 placed cells among the counts
+that keep the K = 4 ratio within its limit (see below). At 16 taps the first
+placement gave 43,329 placed cells, from 38,549 synthesized cells of which
+the front end took 7,506. We therefore chose T = 12, the accepted count
+nearest 32,000 cells.
+
+A step of four taps is one ADC word of history. In a stand-alone synthesis
+of the front end (yosys and ABC against the slow Liberty) 12 taps take 4,627
+cells and 16 taps 6,570, so the step saves about 30% of the front end, or
+about 2,200 of the flow's 7,506 cells. The next placement is then expected
+near 41,000 cells, still above the target, because 12 is the smallest count
+accepted. The filter keeps its three stages at every T, so latency and
+throughput do not change.
 
 Tap count and power (DR-4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -457,6 +472,15 @@ the limit:
 The rule is that T is chosen, among the tap counts that keep K = 4 within
 55% of full load, as the one nearest 32,000 placed cells. A count above 16
 is only taken after a routed power run has shown its K = 4 ratio.
+
+At 12 taps the front end's share falls with its size. Scaled by the
+stand-alone cell counts (4,627 against 6,570) it is about 17.6%, and the
+K = 4 ratio becomes
+
+    (17.6 + 15 + 8 + 5) / (17.6 + 60 + 8 + 7) = 45.6 / 92.6 = 49.2%
+
+which keeps 5.8 points below the limit. This is an estimate too, until the
+first routed power run measures it.
 
 Floorplan
 ---------

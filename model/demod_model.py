@@ -7,8 +7,9 @@ import random
 from dataclasses import dataclass
 
 
-FIR_TAPS = [-28, -366, -880, -722, 1373, 5944, 11686, 15761,
-            15761, 11686, 5944, 1373, -722, -880, -366, -28]
+FIR_TAPS = [-287, -292, 1344, 5524, 11147, 15332,
+            15332, 11147, 5524, 1344, -292, -287]
+FIR_WORDS = len(FIR_TAPS) // 4
 
 CORDIC_TABLE = [2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860,
                 10430, 5215, 2608, 1304, 652, 326, 163, 81]
@@ -98,14 +99,15 @@ def mix(word) -> list[tuple[int, int]]:
 
 
 def fir(window) -> tuple[int, int]:
-    """Filter output z for the newest of four words, given oldest first."""
-    if len(window) != 4:
-        raise ValueError("the filter window is four words")
+    """Filter output z for the newest word of the window, given oldest first."""
+    if len(window) != FIR_WORDS:
+        raise ValueError(f"the filter window is {FIR_WORDS} words")
     mixed = [y for word in window for y in mix(word)]
+    newest = len(mixed) - 1
     acc_i = 0
     acc_q = 0
     for k, tap in enumerate(FIR_TAPS):
-        sample = mixed[15 - k]
+        sample = mixed[newest - k]
         if k & 1:
             acc_i += tap * sample[0]
         else:
@@ -116,8 +118,8 @@ def fir(window) -> tuple[int, int]:
 def filter_words(words, last_word: int) -> list[tuple[int, int]]:
     """z for pulse words 0..last_word; words before the trigger count as zero."""
     zero = (0, 0, 0, 0)
-    padded = [zero, zero, zero] + [tuple(words[w]) for w in range(last_word + 1)]
-    return [fir(padded[w:w + 4]) for w in range(last_word + 1)]
+    padded = [zero] * (FIR_WORDS - 1) + [tuple(words[w]) for w in range(last_word + 1)]
+    return [fir(padded[w:w + FIR_WORDS]) for w in range(last_word + 1)]
 
 
 # Bin averager

@@ -68,8 +68,8 @@ def fault_taps_unbalanced():
 @check(fault_taps_unbalanced)
 def filter_nulls():
     """DC offset and an fs/2 tone leave z at zero, and the beat image cancels."""
-    dc = [(5000, 5000, 5000, 5000)] * 4
-    half_rate = [(8191, -8191, 8191, -8191)] * 4
+    dc = [(5000, 5000, 5000, 5000)] * dm.FIR_WORDS
+    half_rate = [(8191, -8191, 8191, -8191)] * dm.FIR_WORDS
     results = [dm.fir(window) for window in (dc, half_rate)]
     ok = all(z == (0, 0) for z in results)
     worst = 0.0
@@ -77,7 +77,7 @@ def filter_nulls():
         target = dm.phasor(6000, step * math.pi / 6 + 0.2)
         word = dm.beat_word(target)
         exact = 2 * complex(word[0], word[3])
-        z = dm.fir([word] * 4)
+        z = dm.fir([word] * dm.FIR_WORDS)
         worst = max(worst, abs(z[0] - exact.real), abs(z[1] - exact.imag))
     ok = ok and worst <= 0.5
     return ok, f"z = {results}, beat off 2c by at most {worst} LSB"
@@ -93,7 +93,7 @@ def full_scale_gain():
     magnitudes = []
     for step in range(16):
         word = dm.beat_word(dm.phasor(8191, step * math.pi / 8 + 0.1))
-        z = dm.fir([word] * 4)
+        z = dm.fir([word] * dm.FIR_WORDS)
         magnitudes.append(math.hypot(*z))
     low, high = min(magnitudes), max(magnitudes)
     return 16370 <= low and high <= 16395, f"|z| from {low:.1f} to {high:.1f}"

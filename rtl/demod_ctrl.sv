@@ -59,10 +59,12 @@ module demod_ctrl (
   localparam logic [1:0] MODE_TRACKING = 2'd2;
 
   // Handshake synchronizers
+  // The request synchronizer keeps sampling through a core reset, so that an
+  // update still pending is seen by the first trigger after the release.
   logic config_req_sync;
   logic status_ack_sync;
 
-  demod_sync u_sync_config_req (.clk(clk), .rst_n(rst_n), .d(config_req), .q(config_req_sync));
+  demod_sync u_sync_config_req (.clk(clk), .rst_n(1'b1), .d(config_req), .q(config_req_sync));
   demod_sync u_sync_status_ack (.clk(clk), .rst_n(rst_n), .d(status_ack), .q(status_ack_sync));
 
   // Trigger acceptance

@@ -1,7 +1,7 @@
 // ADC port register, fs/4 mixer and decimate-by-4 low-pass filter.
 // Each word of four samples is mixed to baseband by sign changes and filtered
-// as two 8-tap polyphase branches, I from samples 0 and 2 and Q from 1 and 3,
-// over the current word and the three previous pulse words. The constant taps
+// as two 6-tap polyphase branches, I from samples 0 and 2 and Q from 1 and 3,
+// over the current word and the two previous pulse words. The constant taps
 // are canonic signed-digit shift-and-add sums, one per word at E1, added at
 // E2 and rounded at E3.
 module demod_frontend (
@@ -20,53 +20,41 @@ module demod_frontend (
   output logic               z_valid
 );
 
-  // Tap products, h[k] = h[15-k]
-  function automatic logic signed [29:0] times_28(input logic signed [13:0] x);
+  // Tap products, h[k] = h[11-k]
+  function automatic logic signed [29:0] times_287(input logic signed [13:0] x);
     logic signed [29:0] s;
     s = 30'(x);
-    return (s <<< 5) - (s <<< 2);
+    return (s <<< 8) + (s <<< 5) - s;
   endfunction
 
-  function automatic logic signed [29:0] times_366(input logic signed [13:0] x);
+  function automatic logic signed [29:0] times_292(input logic signed [13:0] x);
     logic signed [29:0] s;
     s = 30'(x);
-    return (s <<< 9) - (s <<< 7) - (s <<< 4) - (s <<< 1);
+    return (s <<< 8) + (s <<< 5) + (s <<< 2);
   endfunction
 
-  function automatic logic signed [29:0] times_722(input logic signed [13:0] x);
+  function automatic logic signed [29:0] times_1344(input logic signed [13:0] x);
     logic signed [29:0] s;
     s = 30'(x);
-    return (s <<< 10) - (s <<< 8) - (s <<< 6) + (s <<< 4) + (s <<< 1);
+    return (s <<< 10) + (s <<< 8) + (s <<< 6);
   endfunction
 
-  function automatic logic signed [29:0] times_880(input logic signed [13:0] x);
+  function automatic logic signed [29:0] times_5524(input logic signed [13:0] x);
     logic signed [29:0] s;
     s = 30'(x);
-    return (s <<< 10) - (s <<< 7) - (s <<< 4);
+    return (s <<< 13) - (s <<< 11) - (s <<< 9) - (s <<< 7) + (s <<< 4) + (s <<< 2);
   endfunction
 
-  function automatic logic signed [29:0] times_1373(input logic signed [13:0] x);
+  function automatic logic signed [29:0] times_11147(input logic signed [13:0] x);
     logic signed [29:0] s;
     s = 30'(x);
-    return (s <<< 11) - (s <<< 9) - (s <<< 7) - (s <<< 5) - (s <<< 2) + s;
+    return (s <<< 14) - (s <<< 12) - (s <<< 10) - (s <<< 7) + (s <<< 4) - (s <<< 2) - s;
   endfunction
 
-  function automatic logic signed [29:0] times_5944(input logic signed [13:0] x);
+  function automatic logic signed [29:0] times_15332(input logic signed [13:0] x);
     logic signed [29:0] s;
     s = 30'(x);
-    return (s <<< 13) - (s <<< 11) - (s <<< 8) + (s <<< 6) - (s <<< 3);
-  endfunction
-
-  function automatic logic signed [29:0] times_11686(input logic signed [13:0] x);
-    logic signed [29:0] s;
-    s = 30'(x);
-    return (s <<< 14) - (s <<< 12) - (s <<< 9) - (s <<< 7) + (s <<< 5) + (s <<< 3) - (s <<< 1);
-  endfunction
-
-  function automatic logic signed [29:0] times_15761(input logic signed [13:0] x);
-    logic signed [29:0] s;
-    s = 30'(x);
-    return (s <<< 14) - (s <<< 9) - (s <<< 7) + (s <<< 4) + s;
+    return (s <<< 14) - (s <<< 10) - (s <<< 5) + (s <<< 2);
   endfunction
 
   function automatic logic signed [13:0] sample(input logic [55:0] word, input int n);
@@ -115,7 +103,6 @@ module demod_frontend (
   logic        stage1_clk;
   logic [55:0] history1;
   logic [55:0] history2;
-  logic [55:0] history3;
 
   demod_icg u_gate_stage1 (
     .clk        (clk),
@@ -127,7 +114,6 @@ module demod_frontend (
   always_ff @(posedge stage1_clk) begin
     history1 <= live_word;
     history2 <= history1 & {56{!pulse_first}};
-    history3 <= history2 & {56{!pulse_first}};
   end
 
   // Mixer and products, E1
@@ -135,54 +121,46 @@ module demod_frontend (
   // sums below: Re(y) is +x0 and -x2, Im(y) is -x1 and +x3. Each word's share
   // is registered on its own to keep one compression and one carry chain per
   // stage. The history shares are forced to zero on the trigger word, which
-  // together with the clear of history2 and history3 makes every sample
-  // before the trigger count as zero.
+  // together with the clear of history2 makes every sample before the trigger
+  // count as zero.
   logic signed [13:0] x0;
   logic signed [13:0] x1;
   logic signed [13:0] x2;
   logic signed [13:0] x3;
-  logic signed [24:0] lag0_i_sum;
+  logic signed [26:0] lag0_i_sum;
   logic signed [28:0] lag1_i_sum;
-  logic signed [27:0] lag2_i_sum;
-  logic signed [23:0] lag3_i_sum;
-  logic signed [23:0] lag0_q_sum;
-  logic signed [27:0] lag1_q_sum;
-  logic signed [28:0] lag2_q_sum;
-  logic signed [24:0] lag3_q_sum;
+  logic signed [24:0] lag2_i_sum;
+  logic signed [24:0] lag0_q_sum;
+  logic signed [28:0] lag1_q_sum;
+  logic signed [26:0] lag2_q_sum;
 
   assign x0 = sample(live_word, 0);
   assign x1 = sample(live_word, 1);
   assign x2 = sample(live_word, 2);
   assign x3 = sample(live_word, 3);
 
-  assign lag0_i_sum = 25'(times_366(x2) - times_722(x0));
-  assign lag1_i_sum = 29'(times_15761(sample(history1, 0)) - times_5944(sample(history1, 2)));
-  assign lag2_i_sum = 28'(times_1373(sample(history2, 0)) - times_11686(sample(history2, 2)));
-  assign lag3_i_sum = 24'(times_880(sample(history3, 2)) - times_28(sample(history3, 0)));
+  assign lag0_i_sum = 27'(times_5524(x0) + times_292(x2));
+  assign lag1_i_sum = 29'(times_11147(sample(history1, 0)) - times_15332(sample(history1, 2)));
+  assign lag2_i_sum = 25'(-times_287(sample(history2, 0)) - times_1344(sample(history2, 2)));
 
-  assign lag0_q_sum = 24'(times_880(x1) - times_28(x3));
-  assign lag1_q_sum = 28'(times_1373(sample(history1, 3)) - times_11686(sample(history1, 1)));
-  assign lag2_q_sum = 29'(times_15761(sample(history2, 3)) - times_5944(sample(history2, 1)));
-  assign lag3_q_sum = 25'(times_366(sample(history3, 1)) - times_722(sample(history3, 3)));
+  assign lag0_q_sum = 25'(-times_287(x3) - times_1344(x1));
+  assign lag1_q_sum = 29'(times_11147(sample(history1, 3)) - times_15332(sample(history1, 1)));
+  assign lag2_q_sum = 27'(times_5524(sample(history2, 3)) + times_292(sample(history2, 1)));
 
-  logic signed [24:0] lag0_i;
+  logic signed [26:0] lag0_i;
   logic signed [28:0] lag1_i;
-  logic signed [27:0] lag2_i;
-  logic signed [23:0] lag3_i;
-  logic signed [23:0] lag0_q;
-  logic signed [27:0] lag1_q;
-  logic signed [28:0] lag2_q;
-  logic signed [24:0] lag3_q;
+  logic signed [24:0] lag2_i;
+  logic signed [24:0] lag0_q;
+  logic signed [28:0] lag1_q;
+  logic signed [26:0] lag2_q;
 
   always_ff @(posedge stage1_clk) begin
     lag0_i <= lag0_i_sum;
     lag1_i <= lag1_i_sum & {29{!pulse_first}};
-    lag2_i <= lag2_i_sum & {28{!pulse_first}};
-    lag3_i <= lag3_i_sum & {24{!pulse_first}};
+    lag2_i <= lag2_i_sum & {25{!pulse_first}};
     lag0_q <= lag0_q_sum;
-    lag1_q <= lag1_q_sum & {28{!pulse_first}};
-    lag2_q <= lag2_q_sum & {29{!pulse_first}};
-    lag3_q <= lag3_q_sum & {25{!pulse_first}};
+    lag1_q <= lag1_q_sum & {29{!pulse_first}};
+    lag2_q <= lag2_q_sum & {27{!pulse_first}};
   end
 
   // Accumulator, E2
@@ -193,8 +171,8 @@ module demod_frontend (
   logic signed [16:0] acc_i_top;
   logic signed [16:0] acc_q_top;
 
-  assign acc_i = 30'(lag0_i) + 30'(lag1_i) + 30'(lag2_i) + 30'(lag3_i);
-  assign acc_q = 30'(lag0_q) + 30'(lag1_q) + 30'(lag2_q) + 30'(lag3_q);
+  assign acc_i = 30'(lag0_i) + 30'(lag1_i) + 30'(lag2_i);
+  assign acc_q = 30'(lag0_q) + 30'(lag1_q) + 30'(lag2_q);
 
   demod_icg u_gate_stage2 (
     .clk        (clk),
@@ -210,8 +188,8 @@ module demod_frontend (
 
   // Rounding, E3
   // Saturation to 16 bits cannot act here. The taps of one branch sum to
-  // 36,760 in magnitude, so |acc| < 36,760 * 2^13 and the rounded value
-  // stays within +-18,381.
+  // 33,926 in magnitude, so |acc| <= 33,926 * 2^13 and the rounded value
+  // stays within +-16,963.
   logic               stage3_clk;
   logic signed [16:0] round_i;
   logic signed [16:0] round_q;

@@ -79,7 +79,7 @@ module pahrump_demod_tb;
     .scan_out     (scan_out)
   );
 
-  // Programs and expected beats
+  // Programs and expected beats, from tests/gen_cases.py
   logic [63:0] core_program [CORE_DEPTH];
   logic [63:0] ring_program [RING_DEPTH];
   logic [64:0] expected_beats [BEAT_DEPTH];
@@ -315,7 +315,7 @@ module pahrump_demod_tb;
             @(negedge core_clk);
             drive_data = word[33] ? {$urandom, $urandom} : '0;
             drive_valid = word[32];
-            drive_trigger = 1'b0;
+            drive_trigger = word[35];
             drive_close = 1'b0;
           end
           if (word[34]) ring_noise = 1'b0;
@@ -376,7 +376,7 @@ module pahrump_demod_tb;
     for (int k = 0; k < 64; k++) got[k] = seen[k + RING_OUT_DELAY];
     status_reads++;
     if ((got[41:0] & mask) !== (want[41:0] & mask) || got[63:42] !== '0)
-      fail($sformatf("status read %0d at %0t ns: expected %h under mask %h, got %h (count %0d/%0d dropped %0d/%0d busy %b/%b mode %0d/%0d pending %b/%b refused %b/%b)",
+      fail($sformatf("status read %0d at %0.1f ns: expected %h under mask %h, got %h (count %0d/%0d dropped %0d/%0d busy %b/%b mode %0d/%0d pending %b/%b refused %b/%b)",
                      status_reads, $realtime, want, mask, got,
                      want[20:0], got[20:0], want[36:21], got[36:21], want[37], got[37],
                      want[39:38], got[39:38], want[40], got[40], want[41], got[41]));
@@ -428,7 +428,7 @@ module pahrump_demod_tb;
   // Watchdog and verdict
   task automatic watchdog(input real limit_ns);
     #(limit_ns);
-    fail($sformatf("watchdog at %0t: core program %s, ring program %s, beat %0d of %0d",
+    fail($sformatf("watchdog at %0.1f ns: core program %s, ring program %s, beat %0d of %0d",
                    $realtime, core_done ? "done" : "running", ring_done ? "done" : "running",
                    beat_index, beat_total));
     finish_run();

@@ -44,12 +44,7 @@ RING_MARK = 0x5
 RING_RESET = 0x6
 RING_END = 0xF
 
-# Status word fields
-STATUS_COUNT = (1 << 21) - 1
-STATUS_DROPPED = 0xFFFF << 21
-STATUS_BUSY = 1 << 37
-STATUS_MODE = 3 << 38
-STATUS_PENDING = 1 << 40
+# Status word masks
 STATUS_REFUSED = 1 << 41
 STATUS_ALL = (1 << 42) - 1
 
@@ -191,6 +186,22 @@ class Run:
         self.cycle += count
         self.known_cycles += count
         self.blocked = max(0, self.blocked - count)
+
+    def idle_words(self, count: int, trigger: bool = False) -> None:
+        """Zero words with adc_valid high inside a pulse, none of them closing a bin."""
+        self._retire()
+        pulse = self.pulse
+        if pulse is None or pulse.done:
+            raise RuntimeError(f"{self.name}: zero words outside a pulse")
+        first = len(pulse.words) - pulse.cfg.gate_delay
+        if first + count > 0:
+            raise RuntimeError(f"{self.name}: zero words reach a bin")
+        pulse.words.extend([(0, 0, 0, 0)] * count)
+        if trigger:
+            self.dropped = min(self.dropped + count, 0xFFFF)
+        self.core.append(CORE_IDLE << 60 | int(trigger) << 35 | 1 << 32 | count)
+        self.cycle += count
+        self.known_cycles += count
 
     def settle(self, extra: int = 0, valid: bool = True) -> None:
         """Idle until the running pulse has put out its last beat."""
@@ -343,8 +354,6 @@ class Run:
     def check_status(self, mask: int = STATUS_ALL) -> None:
         """Read the status over the ring while the core is quiet."""
         self.settle(8)
-        if self.pending is not None:
-            mask &= ~STATUS_MODE
         mark = self.core_mark()
         self.ring_wait(mark)
         self.ring_idle(40)
@@ -548,6 +557,17 @@ def run_drift() -> Run:
         late = [bin_phases(run, first + p, b) for p in range(15, 30)]
         if max(late) - min(late) > 1200:
             raise RuntimeError(f"drift: constant offset not tracked in bin {b}: {late}")
+
+    # amplitude 23 dB down for long enough that the estimate's exponent steps
+    # down, then 26 dB up with two half-turn flips, which saturates the
+    # offset input both ways
+    cfg = config(gate_delay=3, bins=8, k_log2=0, bin_gain=0, offset_gain=4, restart=True)
+    run.configure(cfg)
+    for pulse in range(36):
+        amplitude = 6000 if pulse < 6 else 400 if pulse < 30 else 8000
+        flip = math.pi if pulse == 30 else 0.0
+        targets = [dm.phasor(amplitude, 0.3 * b + 0.05 * pulse + flip) for b in range(cfg.bins)]
+        run.send_pulse(words_for(cfg, targets, noise=2.0, seed=650 + pulse))
     run.check_status()
     return run
 
@@ -682,6 +702,11 @@ def run_gaps() -> Run:
             run.drive(False, trigger=True)
     run.check_status()
 
+    # adc_trigger without adc_valid while no pulse runs
+    for _ in range(3):
+        run.drive(False, trigger=True)
+        run.idle(2, valid=True, noise=True)
+
     # one bin at the minimum interval: each pulse reads what the last one wrote
     cfg = config(gate_delay=3, bins=1, k_log2=0, bin_gain=1, offset_gain=5)
     run.configure(cfg)
@@ -731,9 +756,9 @@ def run_ring() -> Run:
     run.ring_write(adopted)
     run.ring_write(refused)
     run.ring_idle(20)
-    run.ring_read(run.status_word(busy=True), STATUS_ALL & ~STATUS_MODE)
+    run.ring_read(run.status_word(busy=True))
     run.ring_idle(2)
-    run.ring_read(run.status_word(busy=True), STATUS_ALL & ~STATUS_MODE)
+    run.ring_read(run.status_word(busy=True))
     done = run.ring_mark()
     run.ring_done_by(done)
     run.settle()
@@ -762,7 +787,7 @@ def run_ring() -> Run:
     run.ring_cycle(update=1)
     run.ring_write(after)
     run.ring_idle(30)
-    run.ring_read(run.status_word(busy=True), STATUS_ALL & ~STATUS_MODE)
+    run.ring_read(run.status_word(busy=True))
     done = run.ring_mark()
     run.ring_done_by(done)
     run.settle()
@@ -985,8 +1010,69 @@ def run_handshake() -> Run:
     return run
 
 
+def run_long() -> Run:
+    """The longest gate delay, with a trigger on every word until the count saturates."""
+    run = Run("long", 11)
+    run.prologue()
+    cfg = config(gate_delay=3 + 0xFFFF, bins=1, k_log2=0, bin_gain=1, offset_gain=4)
+    run.configure(cfg)
+    words = words_for(cfg, [dm.phasor(3000, 1.0)], seed=1200)
+    run.wait_accept()
+    run.drive(True, True, words[0])
+    run.idle_words(cfg.gate_delay - 4, trigger=True)
+    for word in words[cfg.gate_delay - 3:]:
+        run.drive(True, True, word)
+    run.check_status()
+
+    # the count stays saturated, and a core reset clears it
+    short = config(gate_delay=5, bins=4, k_log2=1, bin_gain=1, offset_gain=4)
+    run.configure(short)
+    for pulse in range(2):
+        targets = [dm.phasor(3000, 0.5 * b + 0.2 * pulse) for b in range(short.bins)]
+        run.send_pulse(words_for(short, targets, seed=1210 + pulse), extra_triggers=(2, 6))
+    run.check_status()
+    run.core_reset()
+    run.idle(4)
+    run.check_status()
+    return run
+
+
+def run_random() -> Run:
+    """Random configurations, gaps and stray triggers, checked against the model."""
+    run = Run("random", 10)
+    run.prologue()
+    rng = random.Random(20)
+    cfg = None
+    for index in range(18):
+        if cfg is not None and rng.random() < 0.3:
+            # only the gains change, so tracking carries on without priming
+            cfg = replace(cfg, bin_gain=rng.randint(0, 3), offset_gain=rng.randint(4, 10),
+                          restart=False)
+        else:
+            cfg = config(gate_delay=rng.randint(3, 40), bins=rng.randint(1, 24),
+                         k_log2=rng.randint(0, 3), bin_gain=rng.randint(0, 3),
+                         offset_gain=rng.randint(4, 10), restart=rng.random() < 0.2)
+        run.configure(cfg)
+        amplitude = [rng.choice([0, 3, 40, 400, 4000, 9000]) for _ in range(cfg.bins)]
+        angle = [rng.uniform(-math.pi, math.pi) for _ in range(cfg.bins)]
+        rate = [rng.uniform(-0.5, 0.5) for _ in range(cfg.bins)]
+        words_per_pulse = cfg.gate_delay + cfg.bins * cfg.bin_words
+        for pulse in range(rng.randint(2, 5)):
+            targets = [dm.phasor(amplitude[b], angle[b] + rate[b] * pulse) for b in range(cfg.bins)]
+            gaps = random_gaps(rng, words_per_pulse, chance=0.15, longest=3)
+            triggers = tuple(w for w in range(1, words_per_pulse) if rng.random() < 0.05)
+            run.send_pulse(words_for(cfg, targets, noise=rng.choice([0.0, 5.0, 50.0]),
+                                     seed=1100 + 10 * index + pulse),
+                           gaps=gaps, extra_triggers=triggers, early=rng.random() < 0.2,
+                           gap_triggers=rng.random() < 0.3)
+        if index % 6 == 5:
+            run.check_status()
+    run.check_status()
+    return run
+
+
 RUNS = [run_workload, run_k4, run_idle, run_drift, run_range, run_gaps, run_ring, run_reset,
-        run_handshake]
+        run_handshake, run_random, run_long]
 
 
 def main() -> None:
