@@ -62,6 +62,7 @@ module demod_atan (
   logic signed [16:0] fold_x;
   logic signed [16:0] fold_y;
   logic               fold_turned;
+  logic               fold_down;
   logic               fold_zero;
 
   demod_icg u_gate_fold (.clk(clk), .enable(r_valid), .test_enable(scan_mode), .gated_clk(fold_clk));
@@ -73,18 +74,26 @@ module demod_atan (
     fold_x <= phasor_i[15] ? -17'(phasor_i) : 17'(phasor_i);
     fold_y <= phasor_i[15] ? -17'(phasor_q) : 17'(phasor_q);
     fold_turned <= phasor_i[15];
+    fold_down <= phasor_i[15] ? (phasor_q <= 16'sd0) : (phasor_q >= 16'sd0);
     fold_zero <= r_zero;
   end
 
   // E12 to E19: two iterations a stage
+  //
+  // Each stage also registers the direction of its first iteration (y >= 0)
+  // apart from the sign bit of y, which halves the load on both. The second
+  // iteration is computed for both directions and selected by the sign of the
+  // first one's y, so that this sign does not wait on the second adders.
   logic signed [22:0] x [0:STAGES-1];
   logic signed [22:0] y [0:STAGES-1];
   logic [23:0]        z [0:STAGES-1];
+  logic               down [0:STAGES-1];
   logic               zero [0:STAGES-1];
 
   assign x[0] = 23'(fold_x) <<< 5;
   assign y[0] = 23'(fold_y) <<< 5;
   assign z[0] = {fold_turned, 23'd0};
+  assign down[0] = fold_down;
   assign zero[0] = fold_zero;
 
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
@@ -104,8 +113,8 @@ module demod_atan (
     demod_icg u_gate (.clk(clk), .enable(valid[stage]), .test_enable(scan_mode), .gated_clk(stage_clk));
 
     // A negative y turns the vector up, any other y turns it down.
-    assign down_first = !y[stage][22];
-    assign y_mid = down_first ? y[stage] - (x[stage] >>> FIRST) : y[stage] + (x[stage] >>> FIRST);
+    assign down_first = down[stage];
+    assign y_mid = y[stage][22] ? y[stage] + (x[stage] >>> FIRST) : y[stage] - (x[stage] >>> FIRST);
 
     assign down_second = !y_mid[22];
 
@@ -122,27 +131,39 @@ module demod_atan (
 
     if (stage < STAGES - 1) begin : g_carry
       logic signed [22:0] x_mid;
+      logic signed [22:0] x_down;
+      logic signed [22:0] y_down;
+      logic signed [22:0] x_up;
+      logic signed [22:0] y_up;
       logic signed [22:0] x_next;
       logic signed [22:0] y_next;
       logic signed [22:0] x_reg;
       logic signed [22:0] y_reg;
       logic [23:0]        z_reg;
+      logic               down_reg;
       logic               zero_reg;
 
       assign x_mid = down_first ? x[stage] + (y[stage] >>> FIRST) : x[stage] - (y[stage] >>> FIRST);
-      assign x_next = down_second ? x_mid + (y_mid >>> SECOND) : x_mid - (y_mid >>> SECOND);
-      assign y_next = down_second ? y_mid - (x_mid >>> SECOND) : y_mid + (x_mid >>> SECOND);
+
+      assign x_down = x_mid + (y_mid >>> SECOND);
+      assign y_down = y_mid - (x_mid >>> SECOND);
+      assign x_up = x_mid - (y_mid >>> SECOND);
+      assign y_up = y_mid + (x_mid >>> SECOND);
+      assign x_next = down_second ? x_down : x_up;
+      assign y_next = down_second ? y_down : y_up;
 
       always_ff @(posedge stage_clk) begin
         x_reg <= x_next;
         y_reg <= y_next;
         z_reg <= z_next;
+        down_reg <= !y_next[22];
         zero_reg <= zero[stage];
       end
 
       assign x[stage+1] = x_reg;
       assign y[stage+1] = y_reg;
       assign z[stage+1] = z_reg;
+      assign down[stage+1] = down_reg;
       assign zero[stage+1] = zero_reg;
     end else begin : g_angle
       always_ff @(posedge stage_clk) begin

@@ -39,6 +39,39 @@ module demod_diffrot (
     end
   endfunction
 
+  // rnd(P, s) clipped to 16 bits, with s given one-hot. The quotient is a bit
+  // selection and the rounding a 16-bit increment, because the sum can only
+  // leave the range at 0x7fff, which is also the clipped value.
+  function automatic logic signed [15:0] scale_round(input logic signed [30:0] product, input logic [15:0] select);
+    logic [15:0] quotient;
+    logic        round_bit;
+    logic        too_large;
+    logic [14:0] sign_differs;
+
+    quotient = 16'd0;
+    round_bit = 1'b0;
+    too_large = 1'b0;
+    sign_differs = product[29:15] ^ {15{product[30]}};
+
+    for (int shift = 0; shift < 16; shift++) begin
+      quotient = quotient | ({16{select[shift]}} & product[shift +: 16]);
+      if (shift > 0) begin
+        round_bit = round_bit | (select[shift] & product[shift - 1]);
+      end
+      if (shift < 15) begin
+        too_large = too_large | (select[shift] & (|(sign_differs >> shift)));
+      end
+    end
+
+    if (too_large) begin
+      scale_round = product[30] ? 16'sh8000 : 16'sh7fff;
+    end else if (quotient == 16'h7fff) begin
+      scale_round = 16'sh7fff;
+    end else begin
+      scale_round = quotient + 16'(round_bit);
+    end
+  endfunction
+
   // Leading zeros of a 32-bit word, 32 for zero
   function automatic logic [5:0] leading_zeros(input logic [31:0] word);
     logic [31:0] rest;
@@ -110,14 +143,18 @@ module demod_diffrot (
   // Stage clock gates
   logic clk5;
   logic clk6;
+  logic clk6_imag;
   logic clk7;
+  logic clk7_imag;
   logic clk8;
   logic clk9;
   logic clk10;
 
   demod_icg u_gate5 (.clk(clk), .enable(v_valid), .test_enable(scan_mode), .gated_clk(clk5));
   demod_icg u_gate6 (.clk(clk), .enable(valid5), .test_enable(scan_mode), .gated_clk(clk6));
+  demod_icg u_gate6_imag (.clk(clk), .enable(valid5), .test_enable(scan_mode), .gated_clk(clk6_imag));
   demod_icg u_gate7 (.clk(clk), .enable(valid6), .test_enable(scan_mode), .gated_clk(clk7));
+  demod_icg u_gate7_imag (.clk(clk), .enable(valid6), .test_enable(scan_mode), .gated_clk(clk7_imag));
   demod_icg u_gate8 (.clk(clk), .enable(valid7), .test_enable(scan_mode), .gated_clk(clk8));
   demod_icg u_gate9 (.clk(clk), .enable(valid8), .test_enable(scan_mode), .gated_clk(clk9));
   demod_icg u_gate10 (.clk(clk), .enable(valid9), .test_enable(scan_mode), .gated_clk(clk10));
@@ -177,8 +214,20 @@ module demod_diffrot (
   assign seed_exponent = (p_shift == 5'd0) ? 4'd15 : (p_shift >= 5'd16) ? 4'd0 : 4'(5'd16 - p_shift);
   assign average_exponent = (mode == MODE_SEEDING) ? seed_exponent : exponent5;
 
+  // One-hot scale of a, decoded here so that E7 selects bits instead of shifting
+  logic [15:0] scale_select;
+
+  always_comb begin
+    scale_select = 16'd0;
+    scale_select[average_exponent] = 1'b1;
+  end
+
+  // The Q half loads from its own clock gate. On one gate yosys would merge
+  // the two scale registers, and every select bit would drive both halves.
   logic signed [30:0] p_i6;
   logic signed [30:0] p_q6;
+  logic [15:0]        scale_i6;
+  logic [15:0]        scale_q6;
   logic [4:0]         p_shift6;
   logic [27:0]        phasor6;
   logic [31:0]        offset6;
@@ -186,11 +235,16 @@ module demod_diffrot (
 
   always_ff @(posedge clk6) begin
     p_i6 <= p_sum_i;
-    p_q6 <= p_sum_q;
+    scale_i6 <= scale_select;
     p_shift6 <= p_shift;
     phasor6 <= phasor5;
     offset6 <= offset5;
     exponent6 <= average_exponent;
+  end
+
+  always_ff @(posedge clk6_imag) begin
+    p_q6 <= p_sum_q;
+    scale_q6 <= scale_select;
   end
 
   // E7: normalized d and scaled a
@@ -198,39 +252,44 @@ module demod_diffrot (
   logic signed [30:0] p_norm_q;
   logic signed [17:0] d_round_i;
   logic signed [17:0] d_round_q;
-  logic signed [31:0] p_half_i;
-  logic signed [31:0] p_half_q;
-  logic signed [31:0] a_round_i;
-  logic signed [31:0] a_round_q;
 
   assign p_norm_i = p_i6 <<< p_shift6;
   assign p_norm_q = p_q6 <<< p_shift6;
   assign d_round_i = ($signed(p_norm_i[30:14]) + 18'sd1) >>> 1;
   assign d_round_q = ($signed(p_norm_q[30:14]) + 18'sd1) >>> 1;
 
-  assign p_half_i = $signed({p_i6, 1'b0}) >>> exponent6;
-  assign p_half_q = $signed({p_q6, 1'b0}) >>> exponent6;
-  assign a_round_i = (p_half_i + 32'sd1) >>> 1;
-  assign a_round_q = (p_half_q + 32'sd1) >>> 1;
-
+  // Each half of the rotation (R_I and R_Q) gets its own copy of d and e
+  // behind its own clock gate, so that an operand bit drives one multiplier
+  // pair rather than two.
   logic signed [15:0] d_i7;
   logic signed [15:0] d_q7;
-  logic signed [15:0] a_i7;
-  logic signed [15:0] a_q7;
   logic signed [15:0] e_i7;
   logic signed [15:0] e_q7;
+  logic signed [15:0] imag_d_i7;
+  logic signed [15:0] imag_d_q7;
+  logic signed [15:0] imag_e_i7;
+  logic signed [15:0] imag_e_q7;
+  logic signed [15:0] a_i7;
+  logic signed [15:0] a_q7;
   logic [3:0]         exponent7;
   logic [27:0]        phasor7;
 
   always_ff @(posedge clk7) begin
     d_i7 <= saturate16(d_round_i);
     d_q7 <= saturate16(d_round_q);
-    a_i7 <= saturate16(a_round_i);
-    a_q7 <= saturate16(a_round_q);
     e_i7 <= offset6[15:0];
     e_q7 <= offset6[31:16];
+    a_i7 <= scale_round(p_i6, scale_i6);
     exponent7 <= exponent6;
     phasor7 <= phasor6;
+  end
+
+  always_ff @(posedge clk7_imag) begin
+    imag_d_i7 <= saturate16(d_round_i);
+    imag_d_q7 <= saturate16(d_round_q);
+    imag_e_i7 <= offset6[15:0];
+    imag_e_q7 <= offset6[31:16];
+    a_q7 <= scale_round(p_q6, scale_q6);
   end
 
   // E8: partial products of d and conj(e), offset difference
@@ -238,6 +297,10 @@ module demod_diffrot (
   logic signed [8:0]  e_q_low;
   logic signed [7:0]  e_i_high;
   logic signed [7:0]  e_q_high;
+  logic signed [8:0]  imag_e_i_low;
+  logic signed [8:0]  imag_e_q_low;
+  logic signed [7:0]  imag_e_i_high;
+  logic signed [7:0]  imag_e_q_high;
   logic signed [15:0] base_i;
   logic signed [15:0] base_q;
 
@@ -245,10 +308,14 @@ module demod_diffrot (
   assign e_i_high = e_i7[15:8];
   assign e_q_low = {1'b0, e_q7[7:0]};
   assign e_q_high = e_q7[15:8];
+  assign imag_e_i_low = {1'b0, imag_e_i7[7:0]};
+  assign imag_e_i_high = imag_e_i7[15:8];
+  assign imag_e_q_low = {1'b0, imag_e_q7[7:0]};
+  assign imag_e_q_high = imag_e_q7[15:8];
 
   // On the seeding pulse the base is zero, so the update below yields e' = a.
   assign base_i = (mode == MODE_SEEDING) ? 16'sd0 : e_i7;
-  assign base_q = (mode == MODE_SEEDING) ? 16'sd0 : e_q7;
+  assign base_q = (mode == MODE_SEEDING) ? 16'sd0 : imag_e_q7;
 
   logic signed [24:0] r_low_i8;
   logic signed [24:0] r_high_i8;
@@ -277,8 +344,8 @@ module demod_diffrot (
   always_ff @(posedge clk8) begin
     r_low_i8 <= d_i7 * e_i_low + d_q7 * e_q_low;
     r_high_i8 <= d_i7 * e_i_high + d_q7 * e_q_high;
-    r_low_q8 <= d_q7 * e_i_low - d_i7 * e_q_low;
-    r_high_q8 <= d_q7 * e_i_high - d_i7 * e_q_high;
+    r_low_q8 <= imag_d_q7 * imag_e_i_low - imag_d_i7 * imag_e_q_low;
+    r_high_q8 <= imag_d_q7 * imag_e_i_high - imag_d_i7 * imag_e_q_high;
     diff_i8 <= a_i7 - base_i;
     diff_q8 <= a_q7 - base_q;
     base_i8 <= base_i;
