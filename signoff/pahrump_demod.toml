@@ -29,3 +29,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# Faults for the project's own checks
+[[fault]]
+name = "model_p_wraps"
+patch = "tests/faults/model_p_wrap.patch"
+command = "python3 model/test_model.py"
+says = "FAIL p_saturation"
+
+[[fault]]
+name = "floorplan_routes_on_topmetal2"
+patch = "tests/faults/floorplan_top_layer.patch"
+command = "openroad -python -no_init -exit flow/check_floorplan.py"
+says = "FLOORPLAN CHECK FAIL"
+needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/base/3_3_place_gp.odb"]
