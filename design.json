@@ -29,7 +29,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=k4", "+test=idle", "+test=drift", "+test=range", "+test=gaps",
-                 "+test=ring", "+test=reset", "+test=handshake", "+test=random", "+test=long"]
+                 "+test=ring", "+test=reset", "+test=handshake", "+test=random", "+test=long", "+test=scan"]
   },
   "spec": "doc/spec.rst",
   "model": "model/demod_model.py",

@@ -533,14 +533,17 @@ module demod_ctrl (
       phase_writes_in_flight <= phase_writes_in_flight + 12'(close_now) - 12'(next_phase_valid);
       word_writes_old <= word_writes_old_now - 12'(next_valid && word_writes_old_now != 12'd0);
       phase_writes_old <= phase_writes_old_now - 12'(next_phase_valid && phase_writes_old_now != 12'd0);
-      assert (!(word_read_issue && word_writes_old_now > 12'(next_valid)))
-        else $error("word read issued while a write of the previous pulse is pending");
-      assert (!(phase_read_issue && phase_writes_old_now > 12'(next_phase_valid)))
-        else $error("phase read issued while a write of the previous pulse is pending");
-      assert (!(next_valid && word_writes_in_flight == 12'd0))
-        else $error("word write without a closed bin");
-      assert (!(next_phase_valid && phase_writes_in_flight == 12'd0))
-        else $error("phase write without a closed bin");
+      // Scan mode opens every gate, so the schedule holds in functional mode only
+      if (!scan_mode) begin
+        assert (!(word_read_issue && word_writes_old_now > 12'(next_valid)))
+          else $error("word read issued while a write of the previous pulse is pending");
+        assert (!(phase_read_issue && phase_writes_old_now > 12'(next_phase_valid)))
+          else $error("phase read issued while a write of the previous pulse is pending");
+        assert (!(next_valid && word_writes_in_flight == 12'd0))
+          else $error("word write without a closed bin");
+        assert (!(next_phase_valid && phase_writes_in_flight == 12'd0))
+          else $error("phase write without a closed bin");
+      end
     end
   end
 

@@ -244,16 +244,19 @@ module demod_lane (
     end else begin
       word_hold_full <= word_transport_full | (word_hold_full & ~word_take);
       word_outstanding <= word_outstanding + 2'(word_port_ren) - 2'(word_take);
-      assert (!(word_deferred && (word_read || word_write)))
-        else $error("word write deferred into a second access");
-      assert (!(phase_deferred && (phase_read || phase_write)))
-        else $error("phase write deferred into a second access");
-      assert (!(word_port_ren && word_outstanding != 2'd0 && !word_take))
-        else $error("second outstanding read of a word lane");
-      assert (!(word_take && !word_hold_full))
-        else $error("word taken before its read data arrived");
-      assert (!(word_transport_full && word_hold_full && !word_take))
-        else $error("word holding register overwritten before it was taken");
+      // Scan mode opens every gate, so the schedule holds in functional mode only
+      if (!scan_mode) begin
+        assert (!(word_deferred && (word_read || word_write)))
+          else $error("word write deferred into a second access");
+        assert (!(phase_deferred && (phase_read || phase_write)))
+          else $error("phase write deferred into a second access");
+        assert (!(word_port_ren && word_outstanding != 2'd0 && !word_take))
+          else $error("second outstanding read of a word lane");
+        assert (!(word_take && !word_hold_full))
+          else $error("word taken before its read data arrived");
+        assert (!(word_transport_full && word_hold_full && !word_take))
+          else $error("word holding register overwritten before it was taken");
+      end
     end
   end
 

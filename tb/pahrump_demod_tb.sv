@@ -23,6 +23,7 @@ module pahrump_demod_tb;
   localparam logic [3:0] CORE_MARK = 4'h4;
   localparam logic [3:0] CORE_WINDOW = 4'h5;
   localparam logic [3:0] CORE_CHECK_RING = 4'h6;
+  localparam logic [3:0] CORE_SCAN = 4'h7;
   localparam logic [3:0] CORE_HEADER = 4'h8;
   localparam logic [3:0] CORE_END = 4'hF;
 
@@ -34,6 +35,7 @@ module pahrump_demod_tb;
   localparam logic [3:0] RING_WAIT = 4'h4;
   localparam logic [3:0] RING_MARK = 4'h5;
   localparam logic [3:0] RING_RESET = 4'h6;
+  localparam logic [3:0] RING_CHECK = 4'h7;
   localparam logic [3:0] RING_END = 4'hF;
 
   // Ports
@@ -82,7 +84,7 @@ module pahrump_demod_tb;
   // Programs and expected beats, from tests/gen_cases.py
   logic [63:0] core_program [CORE_DEPTH];
   logic [63:0] ring_program [RING_DEPTH];
-  logic [64:0] expected_beats [BEAT_DEPTH];
+  logic [65:0] expected_beats [BEAT_DEPTH];
   string       test_name = "workload";
   real         core_period = 8.333;
 
@@ -182,7 +184,7 @@ module pahrump_demod_tb;
   end
 
   task automatic check_beat();
-    logic [64:0] want;
+    logic [65:0] want;
     longint      close_edge;
     int          latency;
     if (beat_index >= beat_total) begin
@@ -190,7 +192,8 @@ module pahrump_demod_tb;
       return;
     end
     want = expected_beats[beat_index];
-    if (m_axis_tdata !== want[63:0] || m_axis_tlast !== want[64])
+    // Beats in scan mode are checked for time and tlast only
+    if ((!want[65] && m_axis_tdata !== want[63:0]) || m_axis_tlast !== want[64])
       fail($sformatf("edge %0d beat %0d (pulse %0d bin %0d): expected tdata %h tlast %b, got %h tlast %b",
                      edge_count, beat_index, want[63:43], want[42:32], want[63:0], want[64],
                      m_axis_tdata, m_axis_tlast));
@@ -222,9 +225,12 @@ module pahrump_demod_tb;
   // No beat in core reset, tlast only with a beat, tdata held between beats.
   // A reset that lands after the output register has loaded a beat clears
   // tvalid but not tdata, so the held value is taken again after a reset.
+  // In scan mode the output register loads at every edge, so the held value
+  // is also taken again up to the first edge after scan mode ends.
   logic [63:0] last_tdata;
   bit          hold_known = 1'b0;
   bit          relearn = 1'b0;
+  bit          scan_before = 1'b0;
 
   always @(negedge core_rst_n) relearn = 1'b1;
 
@@ -233,10 +239,11 @@ module pahrump_demod_tb;
       fail($sformatf("edge %0d: m_axis_tvalid high in core reset", edge_count));
     if (checking && m_axis_tlast && !m_axis_tvalid)
       fail($sformatf("edge %0d: m_axis_tlast high without m_axis_tvalid", edge_count));
+    scan_before <= scan_mode;
     if (m_axis_tvalid) begin
       last_tdata <= m_axis_tdata;
       hold_known <= checking;
-    end else if (relearn) begin
+    end else if (relearn || scan_mode || scan_before) begin
       last_tdata <= m_axis_tdata;
       relearn <= 1'b0;
     end else if (hold_known && m_axis_tdata !== last_tdata)
@@ -252,12 +259,16 @@ module pahrump_demod_tb;
   // Core program
   // The reset asserts after the edge that samples the last word before it,
   // and is held for exactly its length so that it releases on a falling edge,
-  // half a period away from the rising edges.
+  // half a period away from the rising edges. In scan mode it releases a
+  // quarter period after a rising edge instead, and the next word is sampled
+  // at the first edge after the release.
   task automatic core_reset_pulse(input logic [63:0] word);
     real length;
     real offset;
+    real release_phase;
     length = real'(word[31:0]);
-    offset = core_period / 2.0 - (length - core_period * $floor(length / core_period));
+    release_phase = word[35] ? core_period / 4.0 : core_period / 2.0;
+    offset = release_phase - (length - core_period * $floor(length / core_period));
     if (offset <= 0.0) offset += core_period;
     @(posedge core_clk);
     #(offset);
@@ -275,7 +286,7 @@ module pahrump_demod_tb;
     core_noise = 1'b0;
     if (word[33]) ring_noise = 1'b0;
     // The next word is sampled at the second edge after release
-    @(posedge core_clk);
+    if (!word[35]) @(posedge core_clk);
   endtask
 
   initial begin : core_side
@@ -338,6 +349,13 @@ module pahrump_demod_tb;
             measure_throughput = 1'b0;
           end
         end
+        CORE_SCAN: begin
+          @(negedge core_clk);
+          drive_valid = 1'b0;
+          drive_trigger = 1'b0;
+          drive_close = 1'b0;
+          scan_mode = word[0];
+        end
         CORE_CHECK_RING:
           if (ring_mark < int'(word[31:0]))
             fail($sformatf("edge %0d: ring program behind the core program (mark %0d of %0d)",
@@ -392,7 +410,7 @@ module pahrump_demod_tb;
       word = ring_program[pc];
       if (word[63:60] == RING_END) break;
       case (word[63:60])
-        RING_CYCLE: ring_drive(word[3:0]);
+        RING_CYCLE: repeat (word[31:16] == 16'd0 ? 1 : int'(word[31:16])) ring_drive(word[3:0]);
         RING_WRITE: begin
           for (int k = 0; k < 64; k++) ring_drive({3'b001, k < 35 ? word[k] : 1'b0});
           if (!word[35]) ring_drive(4'b0100);
@@ -404,12 +422,19 @@ module pahrump_demod_tb;
         end
         RING_IDLE: repeat (int'(word[31:0])) ring_drive(4'b0000);
         RING_WAIT: begin
-          ring_drive(4'b0000);
+          if (!word[32]) ring_drive(4'b0000);
           while (core_mark < int'(word[31:0])) @(negedge ring_clk);
         end
         RING_MARK: ring_mark = int'(word[31:0]);
+        RING_CHECK: begin
+          @(posedge ring_clk);
+          #1;
+          if (ring_out !== word[0])
+            fail($sformatf("ring_out %b at %0.1f ns, expected %b", ring_out, $realtime, word[0]));
+        end
+        // A reset with word[35] set keeps the controls of the last cycle
         RING_RESET: begin
-          ring_drive(4'b0000);
+          if (!word[35]) ring_drive(4'b0000);
           ring_rst_n = 1'b0;
           ring_noise = word[34];
           #(real'(word[31:0]));

@@ -29,12 +29,14 @@ CORE_WAIT = 0x3
 CORE_MARK = 0x4
 CORE_WINDOW = 0x5
 CORE_CHECK_RING = 0x6
+CORE_SCAN = 0x7
 CORE_HEADER = 0x8
 CORE_END = 0xF
 
 # The ring program works the same way on ring_clk. A raw cycle carries
-# {capture, update, shift, ring_in} in [3:0], a write the 35-bit word, and a
-# read its mask in [41:0] followed by the expected status word.
+# {capture, update, shift, ring_in} in [3:0] and a repeat count in [31:16], a
+# write the 35-bit word, and a read its mask in [41:0] followed by the expected
+# status word.
 RING_CYCLE = 0x0
 RING_WRITE = 0x1
 RING_READ = 0x2
@@ -42,6 +44,7 @@ RING_IDLE = 0x3
 RING_WAIT = 0x4
 RING_MARK = 0x5
 RING_RESET = 0x6
+RING_CHECK = 0x7
 RING_END = 0xF
 
 # Status word masks
@@ -49,6 +52,7 @@ STATUS_REFUSED = 1 << 41
 STATUS_ALL = (1 << 42) - 1
 
 MODE_CODE = dm.MODE_CODES
+TIMING_ONLY = 2
 FULL_SCALE = 8191
 
 
@@ -111,6 +115,8 @@ class Run:
         self.core_marks = 0
         self.ring_marks = 0
         self.history: list[tuple[str, list[int]]] = []
+        self.scan = False
+        self.scan_since = 0
 
     # Core side
 
@@ -120,11 +126,18 @@ class Run:
             return
         beats = self.model.pulse(pulse.cfg, pulse.words)
         for index, tdata in enumerate(beats):
-            self.beats.append((tdata, int(index == len(beats) - 1)))
+            flags = self.beat_flags(pulse.closes[index][1])
+            self.beats.append((tdata, flags | int(index == len(beats) - 1)))
         self.history.append((pulse.mode, beats))
         self.pulse = None
 
+    def beat_flags(self, close_cycle: int) -> int:
+        """Beats whose pipeline runs with the clock gates open are checked for time only."""
+        return TIMING_ONLY if self.scan and close_cycle + LATENCY >= self.scan_since else 0
+
     def _accept(self) -> None:
+        if self.scan:
+            raise RuntimeError(f"{self.name}: trigger in scan mode")
         if self.pending is not None and self.visible_since is not None:
             if self.cycle - self.visible_since < 12:
                 raise RuntimeError(f"{self.name}: trigger too close to a ring update")
@@ -245,7 +258,8 @@ class Run:
             beats = self.model.pulse(pulse.cfg, words)
             for index, (line, cycle) in enumerate(pulse.closes):
                 if cycle + LATENCY <= last_edge:
-                    self.beats.append((beats[index], int(index == len(beats) - 1)))
+                    flags = self.beat_flags(cycle)
+                    self.beats.append((beats[index], flags | int(index == len(beats) - 1)))
                 else:
                     self.core[line] &= ~(1 << 58)
             self.pulse = None
@@ -255,9 +269,22 @@ class Run:
         self.next_mode = dm.PRIMING
         if ring:
             self._ring_cleared()
-        self.core.append(CORE_RESET << 60 | int(noise) << 34 | int(ring) << 33 | 1 << 32 | ns)
+        self.core.append(CORE_RESET << 60 | int(self.scan) << 35 | int(noise) << 34
+                         | int(ring) << 33 | 1 << 32 | ns)
         self.cycle += UNKNOWN
-        self.blocked = 1
+        # a scan reset bypasses the synchronizer, so the first word is taken
+        self.blocked = 0 if self.scan else 1
+
+    def scan_mode(self, on: bool) -> None:
+        """Change scan_mode in a cycle without a word, at most in the drain of a pulse."""
+        self._retire()
+        if self.pulse is not None and not self.pulse.done:
+            raise RuntimeError(f"{self.name}: scan mode changes inside the word phase")
+        self.core.append(CORE_SCAN << 60 | int(on))
+        self.scan = on
+        self.scan_since = self.cycle
+        self.cycle += 1
+        self.known_cycles += 1
 
     # Ring side
 
@@ -291,7 +318,13 @@ class Run:
         self.ring_cycles += 66
 
     def ring_cycle(self, ring_in: int = 0, shift: int = 0, update: int = 0,
-                   capture: int = 0) -> None:
+                   capture: int = 0, repeat: int = 1) -> None:
+        if repeat > 1:
+            if update or capture or not self.scan:
+                raise RuntimeError(f"{self.name}: repeated ring cycles are for scan shifting")
+            self.ring.append(RING_CYCLE << 60 | repeat << 16 | shift << 1 | ring_in)
+            self.ring_cycles += repeat
+            return
         self.ring.append(RING_CYCLE << 60 | capture << 3 | update << 2 | shift << 1 | ring_in)
         if not self.ring_blocked:
             if update:
@@ -327,16 +360,21 @@ class Run:
         self.ring_blocked = max(0, self.ring_blocked - count)
         self.ring_cycles += count
 
-    def ring_wait(self, mark: int) -> None:
-        self.ring.append(RING_WAIT << 60 | mark)
+    def ring_wait(self, mark: int, hold: bool = False) -> None:
+        self.ring.append(RING_WAIT << 60 | int(hold) << 32 | mark)
+
+    def ring_check(self, value: int) -> None:
+        """ring_out after the next ring_clk edge, with the controls unchanged."""
+        self.ring.append(RING_CHECK << 60 | value)
+        self.ring_cycles += 1
 
     def ring_mark(self) -> int:
         self.ring_marks += 1
         self.ring.append(RING_MARK << 60 | self.ring_marks)
         return self.ring_marks
 
-    def ring_reset(self, noise: bool = True, ns: int = RESET_NS) -> None:
-        self.ring.append(RING_RESET << 60 | int(noise) << 34 | ns)
+    def ring_reset(self, noise: bool = True, ns: int = RESET_NS, hold: bool = False) -> None:
+        self.ring.append(RING_RESET << 60 | int(hold) << 35 | int(noise) << 34 | ns)
         self._ring_cleared()
         self.ring_blocked = 1
         self.ring_cycles += ns // 40 + 1
@@ -597,6 +635,58 @@ def find_bin_words(cfg: dm.Config, words, bin_index: int, component: int, target
     raise RuntimeError(f"no words give v = {target}, closest {best}")
 
 
+def filter_sums(window) -> tuple[int, int]:
+    """acc_I and acc_Q of the filter before rounding, window oldest word first."""
+    mixed = [y for word in window for y in dm.mix(word)]
+    newest = len(mixed) - 1
+    acc_i = sum(tap * mixed[newest - k][0] for k, tap in enumerate(dm.FIR_TAPS) if k & 1)
+    acc_q = sum(tap * mixed[newest - k][1] for k, tap in enumerate(dm.FIR_TAPS) if not k & 1)
+    return acc_i, acc_q
+
+
+def tie_words(count: int, rng: random.Random):
+    """Full-range random words whose filter sums land on or just below a rounding tie.
+
+    Samples 0 and 1 are random. Sample 2 moves acc_I in steps of 292 and
+    sample 3 moves acc_Q in steps of 287, and they are solved so that both sums
+    sit within two LSB of the tie at 2^13 modulo 2^14. acc_I can only be moved
+    in steps of four, so its residue is the one of 8189 to 8192 that fits.
+    """
+    zero = (0, 0, 0, 0)
+    words = []
+    for _ in range(count):
+        history = ([zero, zero] + words)[-2:]
+        x0 = rng.randint(dm.SAMPLE_MIN, dm.SAMPLE_MAX)
+        x1 = rng.randint(dm.SAMPLE_MIN, dm.SAMPLE_MAX)
+        base_i, base_q = filter_sums(history + [(x0, x1, 0, 0)])
+        step_i = filter_sums(history + [(x0, x1, 1, 0)])[0] - base_i
+        step_q = filter_sums(history + [(x0, x1, 0, 1)])[1] - base_q
+        target_i = next(t for t in range(8189, 8193) if (t - base_i) % 4 == 0)
+        x2 = ((target_i - base_i) % 16384 // 4) * pow(step_i // 4, -1, 4096) % 4096
+        x2 += 4096 * rng.randint(-2, 1)
+        target_q = rng.randint(8190, 8192)
+        x3 = (target_q - base_q) * pow(step_q, -1, 16384) % 16384
+        if x3 > dm.SAMPLE_MAX:
+            x3 -= 16384
+        word = (x0, x1, x2, x3)
+        acc_i, acc_q = filter_sums(history + [word])
+        if acc_i % 16384 != target_i or acc_q % 16384 != target_q:
+            raise RuntimeError("tie word search missed its residue")
+        words.append(word)
+    return words
+
+
+# Phasors (a, b) for the words (a, -b, -a, b) whose angle, with p = (2048, 0)
+# and e = (8192, 0), turns on the low guard bits of x in the late CORDIC
+# iterations. They were found by a search over random phasors.
+CORDIC_EDGE_PHASORS = [
+    (391, -3896), (7757, -2096), (-4249, -3819), (-2600, -3965), (6796, -2030),
+    (1175, -2609), (4252, 8017), (6691, -212), (-4980, -2467), (-6796, 2030),
+    (6005, -1416), (4929, -2187), (-246, 5805), (-503, 6539), (-4963, 7609),
+    (6539, 503), (126, -6596), (2431, 5084), (-6063, 4198), (3747, 5192),
+]
+
+
 def run_range() -> Run:
     """Full scale, saturation, opposite corners, weak and empty bins, and bins at the clip."""
     run = Run("range", 5)
@@ -669,6 +759,46 @@ def run_range() -> Run:
             for trace in run.model.trace:
                 if abs(trace.angle) > 16384:
                     raise RuntimeError(f"range: half-turn jump after a clipped pulse: {trace}")
+
+    # full-range random words, every filter sum on or next to a rounding tie
+    cfg = config(gate_delay=3, bins=1024, k_log2=0, bin_gain=0, offset_gain=4, restart=True)
+    run.configure(cfg)
+    rng = random.Random(25)
+    for pulse in range(4):
+        run.send_pulse(tie_words(cfg.gate_delay + cfg.bins, rng))
+
+    # d at its positive clip in I (bin 2) and in Q (bin 5): p = (4096, +-2)
+    # from the first two pulses, then v = (4094, 4000) and (4000, 4094) make
+    # the normalized product round up to 2^15
+    cfg = config(gate_delay=3, bins=6, k_log2=0, bin_gain=0, offset_gain=4, restart=True)
+    run.configure(cfg)
+    first_words = [(8191, -4, -8191, 4), (8191, 4, -8191, -4)]
+    later_words = [(2047, -2000, -2047, 2000), (2000, -2047, -2000, 2047)]
+    for pulse in range(4):
+        pair = first_words if pulse < 2 else later_words
+        run.send_pulse([pair[0]] * 6 + [pair[1]] * 3)
+        run.settle()
+        if pulse == 2:
+            d = [t.d for t in run.model.trace]
+            if d[2][0] != 32767 or d[5][1] != 32767:
+                raise RuntimeError(f"range: d did not reach the clip: {d}")
+
+    # CORDIC edge phasors, each on the last bin of a group of three so that
+    # its filter window holds one word
+    groups = len(CORDIC_EDGE_PHASORS)
+    cfg = config(gate_delay=3, bins=3 * groups, k_log2=0, bin_gain=0, offset_gain=4, restart=True)
+    run.configure(cfg)
+    seed_word = (4096, 0, -4096, 0)
+    for pulse in range(2):
+        run.send_pulse([seed_word] * (cfg.gate_delay + cfg.bins))
+    edge_words = [(a, -b, -a, b) for a, b in CORDIC_EDGE_PHASORS]
+    run.send_pulse([edge_words[0]] * cfg.gate_delay
+                   + [word for word in edge_words for _ in range(3)])
+    run.settle()
+    for group, (a, b) in enumerate(CORDIC_EDGE_PHASORS):
+        trace = run.model.trace[3 * group + 2]
+        if trace.v != (2 * a, 2 * b) or trace.e_old != (8192, 0) or trace.p_old != (2048, 0):
+            raise RuntimeError(f"range: CORDIC edge group {group} lost its setup: {trace}")
     run.check_status()
     return run
 
@@ -714,6 +844,19 @@ def run_gaps() -> Run:
         targets = [dm.phasor(4000, 0.3 * pulse)]
         gaps = {} if pulse < 4 else random_gaps(rng, 4, chance=0.5, longest=2)
         run.send_pulse(words_for(cfg, targets, seed=820 + pulse), gaps=gaps)
+
+    # A two-cycle gap before the close of bin 6 at K = 1 puts the close of
+    # bins 6 to 9 six cycles after that of bins 2 to 5, so the phase read of
+    # bin b + 4 (E16) meets the phase write of bin b (E22) on one lane
+    cfg = config(gate_delay=3, bins=16, k_log2=0, bin_gain=0, offset_gain=5)
+    run.configure(cfg)
+    for pulse in range(4):
+        targets = [dm.phasor(2000 + 150 * b, 0.7 * b + 0.2 * pulse) for b in range(cfg.bins)]
+        gaps = {cfg.gate_delay + 6: 2} if pulse % 2 else {cfg.gate_delay + 6: 2, cfg.gate_delay + 13: 2}
+        run.send_pulse(words_for(cfg, targets, noise=3.0, seed=860 + pulse), gaps=gaps)
+        closes = [cycle for _, cycle in run.pulse.closes]
+        if not any(closes[b + 4] - closes[b] == 6 for b in range(cfg.bins - 4)):
+            raise RuntimeError("gaps: no phase read met a phase write")
 
     # a long gate delay
     cfg = config(gate_delay=3 + 0x2A5, bins=3, k_log2=1, bin_gain=1, offset_gain=6)
@@ -1010,6 +1153,55 @@ def run_handshake() -> Run:
     return run
 
 
+def run_scan() -> Run:
+    """Scan mode: each reset acts straight from its port, then functional use again."""
+    run = Run("scan", 12)
+    run.prologue()
+    cfg = config(gate_delay=6, bins=24, k_log2=0, bin_gain=0, offset_gain=5)
+    run.configure(cfg)
+    rng = random.Random(22)
+    targets = [dm.phasor(rng.uniform(1000, 5000), rng.uniform(-3, 3)) for _ in range(cfg.bins)]
+    for pulse in range(2):
+        run.send_pulse(words_for(cfg, targets, noise=5.0, seed=1300 + pulse))
+
+    # Scan mode from the drain of a pulse, with adc_valid low because the
+    # open gates let the read cursor run on every valid word. A core reset
+    # then stops the beats at once.
+    run.send_pulse(words_for(cfg, targets, noise=5.0, seed=1302))
+    run.idle(4)
+    run.scan_mode(True)
+    run.idle(6)
+    run.core_reset(noise=False)
+    run.idle(6)
+
+    # The ring register shifts at every edge in scan mode. Ones fill it, a
+    # ring reset clears it at once, and the first edge after the release
+    # already shifts, so the first one reaches ring_out at the 64th edge.
+    mark = run.core_mark()
+    run.ring_wait(mark)
+    run.ring_cycle(ring_in=1, shift=1, repeat=70)
+    run.ring_check(1)
+    run.ring_reset(noise=False, hold=True)
+    run.ring_cycle(ring_in=1, shift=1, repeat=62)
+    run.ring_check(0)
+    run.ring_check(1)
+    run.wait_ring(run.ring_mark())
+
+    # back to functional mode through both resets
+    run.idle(4)
+    run.scan_mode(False)
+    run.core_reset(ring=True)
+    run.idle(3)
+    mark = run.core_mark()
+    run.ring_wait(mark)
+    run.ring_idle(4)
+    run.configure(cfg)
+    for pulse in range(3):
+        run.send_pulse(words_for(cfg, targets, noise=5.0, seed=1310 + pulse))
+    run.check_status()
+    return run
+
+
 def run_long() -> Run:
     """The longest gate delay, with a trigger on every word until the count saturates."""
     run = Run("long", 11)
@@ -1072,7 +1264,7 @@ def run_random() -> Run:
 
 
 RUNS = [run_workload, run_k4, run_idle, run_drift, run_range, run_gaps, run_ring, run_reset,
-        run_handshake, run_random, run_long]
+        run_handshake, run_random, run_long, run_scan]
 
 
 def main() -> None:
