@@ -5,9 +5,9 @@ Before design work the plan was checked against the requirements by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the data path's own hazards. Every fault that could be
-shown with a failing case is listed below with its fix. DR-13 to DR-15 were
-found later in the plan's arithmetic, and the specification carries their
-fixes too.
+shown with a failing case is listed below with its fix. DR-13 to DR-21 were
+found later, on the plan's arithmetic and on the changes that followed,
+and the specification carries their fixes too.
 
 Testbench runs are runs of ``tb/pahrump_demod_tb.sv``, model checks are in
 ``model/test_model.py``, and flow runs are recorded in ``runs/``. A cell
@@ -179,6 +179,14 @@ run with ``python3 model/test_model.py``.
        g = 10).
      - testbench run ``drift`` (small constant offset at g = 10). Model
        checks ``constant_offset_tracked`` and ``step_unbiased``.
+   * - DR-15
+     - Rounding p to 14 bits wraps at positive full scale. v = 32767
+       gives 8192, which wraps to -8192, a half-turn jump.
+     - high
+     - p is saturated after rounding, p = sat14(rnd(v, 2)).
+     - testbench run ``range`` (bin values of 32765, 32766 and 32767 in I
+       and in Q, each followed by an unsaturated pulse). Model check
+       ``p_saturation``.
    * - DR-16
      - The CORDIC's mean error adds up in the unwrap. With 3 guard bits in
        x and y and 4 in z, the angle read +0.08 LSB high on average,
@@ -189,18 +197,65 @@ run with ``python3 model/test_model.py``.
        +0.004 LSB over 100,000 random inputs.
      - model check ``cordic_accuracy``; testbench runs bit-exact against
        the model
-   * - DR-15
-     - Rounding p to 14 bits wraps at positive full scale. v = 32767
-       gives 8192, which wraps to -8192, a half-turn jump.
+   * - DR-17
+     - The dithered step leaves e's quantization error in the unwrap as a
+       random walk. Each update leaves up to about half an LSB in e,
+       which e keeps for about 2^g pulses. With ``|v|`` = 4,000, noise of
+       40 LSB and g = 10, the unwrapped phase of 32 bins wandered 2.3 rad
+       rms from an exact average after 10,000 pulses.
      - high
-     - p is saturated after rounding, p = sat14(rnd(v, 2)).
-     - testbench run ``range`` (bin values of 32765, 32766 and 32767 in I
-       and in Q, each followed by an unsaturated pulse). Model check
-       ``p_saturation``.
+     - The window of e moved from [2^12, 2^14) to [2^13, 2^15), which
+       halves the relative error (1.4 to 2.7 times less walk in the
+       model). The rest needs fraction bits in e that the 64-bit word
+       does not have, so it stays open with its figure in the
+       specification.
+     - model figure (e) in ``model/figures.py``; open item
+       ``offset_walk`` in ``signoff/pending``
+   * - DR-18
+     - a clipped whenever the bin grew faster than the exponent could
+       follow, because s only rose once e had averaged past 2^14. A step
+       of G from 0 to 3 at g = 8 clipped a on 428 pulses and left the
+       phase 28 rad below an exact average. A bin coming out of a fade
+       does the same.
+     - high
+     - Before each update the estimate is aligned to the pulse's own
+       product: s rises at once to s_min = 15 - n and e is shifted with
+       it, so a can no longer clip. Renormalization now only lowers s.
+     - model checks ``gain_step_aligned`` and ``fade_aligned``;
+       testbench runs bit-exact against the model
+   * - DR-19
+     - The size target is missed by the plan's own figures. At 16 taps
+       placement gave 43,329 cells, and 12 taps saves about 2,200, so
+       about 41,000 placed cells remain against about 32,000.
+     - medium
+     - 12 taps were taken, the smallest count accepted. The remaining
+       miss sits in the differential unit (18,300 cells against 11,600)
+       and stays open with its figure until its multipliers are shared
+       or narrowed.
+     - run 01 and later runs in ``runs/``; open item ``placed_cells``
+       in ``signoff/pending``
+   * - DR-20
+     - The CORDIC's mean error was only measured over random angles,
+       but r sits near angle zero once the offset is removed. Near zero
+       the mean error of one operating point ranges from -0.033 to
+       +0.041 LSB, a drift of up to 4e-6 rad per pulse.
+     - low
+     - No change. The figure is stated in the specification. Two more
+       iterations would halve it and cost a cycle of the one in reserve.
+     - model figure (a3) in ``model/figures.py``
+   * - DR-21
+     - The reason given for the 160 ns reset length counted three edges
+       in one place and four in another, so the margin read as zero.
+     - low
+     - The specification now counts the three edges that the
+       acknowledge needs (120 ns on ``ring_clk``), which leaves one ring
+       period at 160 ns. The length is unchanged.
+     - testbench run ``handshake`` (a reset of each domain in every cycle
+       of a transfer, at 160 ns)
 
 Checked without a fault: the tdata split of 32 + 11 + 21 bits, the minimum
 trigger interval, one read and one write per lane every four cycles at
-K = 1, the minimum gate delay of the filter span less one word, the mixer
+K = 1, the minimum gate delay of three words, the mixer
 signs, the macro area of 919,290 um2, the SRAM read path, the
 register-to-register, ADC input and stream output budgets, the IR drop of a
 TopMetal1 grid, the clock tree fanout of eight and the share of gated

@@ -102,21 +102,34 @@ held in 31 bits. Two scaled copies of P are formed.
   redundant sign bits of P_I and P_Q in 31 bits (0 to 30; 30 for a zero
   word). X = P * 2^n, and d = sat16(rnd(X, 15)). The larger component of a
   nonzero d then lies in [2^14, 2^15].
-* a, for the offset average, uses the bin's stored exponent s (0 to 15):
-  a = sat16(rnd(P, s)).
+* a, for the offset average, uses the bin's working exponent s_a, given
+  below: a = sat16(rnd(P, s_a)).
 
 Offset estimate
 ~~~~~~~~~~~~~~~
 
-Each bin holds an offset estimate e (16-bit I and Q) and its exponent s.
-The pair (e, s) stands for the phasor e * 2^s on the scale of P, so the
-estimate averages the differential phasors themselves, with weights that do
-not depend on the angle. With gain 2^-g (g = 4 to 10) the update of each
-component is
+Each bin holds an offset estimate e (16-bit I and Q) and its exponent s
+(0 to 15). The pair (e, s) stands for the phasor e * 2^s on the scale of P,
+so the estimate averages the differential phasors themselves, with weights
+that do not depend on the angle.
 
-    diff = a - e
+Before the update the estimate is aligned to this pulse's product. A bin
+can grow faster than the average follows (a change of G, or a bin coming out
+of a fade), and without the alignment a would clip and turn the average
+toward the clipped angle. With n from the normalization of d:
+
+    s_min = min(15, max(0, 15 - n))
+    if s < s_min:  s_a = s_min,  e_a = rnd(e, s_min - s)   (per component)
+    otherwise:     s_a = s,      e_a = e
+    a = sat16(rnd(P, s_a))
+
+With s_a >= 15 - n the larger component of P / 2^s_a lies in [-2^15, 2^15),
+so sat16 only acts on a rounding carry. With gain 2^-g (g = 4 to 10) the
+update of each component is then
+
+    diff = a - e_a
     step = (diff + u) >> g        (arithmetic shift, so floor)
-    e' = e + step
+    e' = e_a + step
 
 where u is a dither in [0, 2^g). Its expected value makes the expected step
 exactly diff / 2^g, so the estimate is an unbiased exponential average with
@@ -132,15 +145,22 @@ by 20 steps, and the update of that bin then uses u_I = x[g-1:0] and
 u_Q = x[g+9:10]. The 20 new bits are each the XOR of two older bits, so the
 advance is one level of logic.
 
-Then e' is renormalized, with m the larger of ``|e'_I|`` and ``|e'_Q|``:
+Then e' is renormalized downward, with m the larger of ``|e'_I|`` and
+``|e'_Q|``:
 
-* m >= 2^14 and s < 15: s' = s + 1, e'' = rnd(e', 1);
-* m < 2^12 and s > 0: s' = s - 1, e'' = e' * 2;
-* otherwise s' = s, e'' = e'.
+* m < 2^13 and s_a > s_min: s' = s_a - 1, e'' = e' * 2;
+* otherwise s' = s_a, e'' = e'.
+
+So e stays between 2^13 and 2^15 while the bin's amplitude is steady, and
+the exponent only falls when a lower one still holds this pulse's product.
+It rises only through the alignment.
 
 On the seeding pulse the estimate is taken from the bin's own differential:
-s_seed = min(15, max(0, 16 - n)), and e' = a computed with s_seed, followed
-by the same renormalization.
+s' = s_min and e'' = a computed with s_a = s_min, with no step and no
+renormalization. The priming pulse writes e = 0 and s = 0.
+
+The rotation below uses e as it was stored, before this pulse's alignment
+and update.
 
 Rotation and angle
 ~~~~~~~~~~~~~~~~~~
@@ -191,6 +211,49 @@ tdata bits     content
 =============  ===========================================
 
 ``m_axis_tlast`` is high on bin N - 1. There is no ``tready``.
+
+Accuracy
+~~~~~~~~
+
+The figures below come from ``model/figures.py`` and ``model/test_model.py``
+on the reference model. Angles are in LSB of pi/32768.
+
+The CORDIC alone, against an exact atan2 of its own input, errs by at most
+0.85 LSB, 0.34 LSB rms, over 100,000 random r. Its mean error over random
+angles is +0.004 LSB, but r sits near angle zero once the offset is
+removed, and there the mean of one operating point lies between -0.033 and
++0.041 LSB (12 points within 0.01 rad of zero). The unwrap integrates that
+mean, up to 4e-6 rad per pulse.
+
+The 14-bit p sets the angle error of weak bins, since the arithmetic after
+it adds only about 0.4 LSB rms:
+
+==========  =============  ==========================
+bin level   ``|v|``        angle error with p, rms
+==========  =============  ==========================
+0 dB        16,382         0.9 LSB
+-10 dB      5,180          2.7 LSB
+-20 dB      1,638          8.2 LSB
+-30 dB      518            26 LSB
+-40 dB      164            82 LSB
+==========  =============  ==========================
+
+The offset estimate keeps 16 bits, and each dithered step leaves an error
+of up to about half an LSB in e that e keeps for about 2^g pulses. The
+unwrap integrates it, so the phase takes a random walk against an exact
+exponential average. For 32 bins of ``|v|`` = 4,000 with noise of 40 LSB
+per component:
+
+======  ==============  ==============  ==============
+g       1,000 pulses    10,000 pulses   20,000 pulses
+======  ==============  ==============  ==============
+4       0.007 rad       0.030 rad       0.036 rad
+7       0.067 rad       0.26 rad        0.32 rad
+10      0.37 rad        2.3 rad         3.7 rad
+======  ==============  ==============  ==============
+
+This walk is the largest error of the block at high g. Removing it needs
+about g fraction bits in e, which the 64-bit word does not have.
 
 Memory words
 ------------
@@ -372,10 +435,15 @@ because the holding register is no longer pending.
 
 Each reset must be held low for at least four ``ring_clk`` periods
 (160 ns) with both clocks running. Assertion clears the registers at once,
-but the far side of each handshake must also see the dropped request or
-acknowledge before the reset side can start a new transfer. That takes up
-to three edges of the slower clock (120 ns), and four periods leave one in
-hand.
+but the far side of each handshake must also see the dropped request and
+drop its own acknowledge before the reset side starts a new transfer. A
+change is sampled at the first receiving edge after it, passes the second
+synchronizer stage at the next, and the acknowledge register follows at the
+third. On ``ring_clk`` that is at most 120 ns after the reset asserts, so a
+core reset of 160 ns releases at least one ring period after the ring's
+acknowledge has fallen, and the core's first new status request is seen as
+a new transfer. The ``handshake`` run of the testbench sweeps a reset of
+each domain across every cycle of a transfer at this length.
 
 Each reset is released through ``demod_sync`` in its own domain. When
 ``core_rst_n`` rises between two ``core_clk`` edges, the first and second
@@ -410,11 +478,11 @@ snapshot register and raises its own request, the ring copies the snapshot
 into its mirror and acknowledges, and the core loads a new snapshot only
 after it has seen that acknowledge fall again. The transfers follow each other
 without pause, so a change in the core reaches the mirror within one round
-trip and the first half of the next. A synchronized edge acts within four
-cycles of the receiving clock (three for the synchronizer, one for the
-register it drives), so a round trip takes at most 8 ``ring_clk`` plus
-8 ``core_clk`` cycles (387 ns) and the whole bound is about 560 ns, under
-16 ``ring_clk`` periods.
+trip and the first half of the next. We count a synchronized edge as
+acting within four cycles of the receiving clock, one more than the three
+edges above to cover the register that loads on it, so a round trip takes
+at most 8 ``ring_clk`` plus 8 ``core_clk`` cycles (387 ns) and the whole
+bound is about 560 ns, under 16 ``ring_clk`` periods.
 
 Neither word is ever cleared by the reset of the domain that writes it. A
 reset ends a transfer by dropping its request and leaves the word as it

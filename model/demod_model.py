@@ -145,10 +145,15 @@ def diff_product(v, p) -> tuple[int, int]:
     return product_i, product_q
 
 
+def product_shift(product) -> int:
+    """n, the smaller count of redundant sign bits of a 31-bit product."""
+    return min(redundant_sign_bits(product[0], 31),
+               redundant_sign_bits(product[1], 31))
+
+
 def normalize(product) -> tuple[tuple[int, int], int]:
     """d and the shift n of a 31-bit differential product."""
-    n = min(redundant_sign_bits(product[0], 31),
-            redundant_sign_bits(product[1], 31))
+    n = product_shift(product)
     d = (sat16(rnd(product[0] << n, 15)), sat16(rnd(product[1] << n, 15)))
     return d, n
 
@@ -157,11 +162,27 @@ def offset_input(product, s: int) -> tuple[int, int]:
     return sat16(rnd(product[0], s)), sat16(rnd(product[1], s))
 
 
-def renormalize(e, s: int) -> tuple[tuple[int, int], int]:
+def exponent_floor(n: int) -> int:
+    """s_min, the lowest exponent at which this pulse's product fits in a."""
+    return min(15, max(0, 15 - n))
+
+
+def offset_align(product, n: int, e, s: int):
+    """a, e_a, s_a and s_min: the estimate lifted to this pulse's exponent."""
+    s_min = exponent_floor(n)
+    if s < s_min:
+        shift = s_min - s
+        e_aligned = (rnd(e[0], shift), rnd(e[1], shift))
+        s_aligned = s_min
+    else:
+        e_aligned = (e[0], e[1])
+        s_aligned = s
+    return offset_input(product, s_aligned), e_aligned, s_aligned, s_min
+
+
+def renormalize(e, s: int, s_min: int) -> tuple[tuple[int, int], int]:
     largest = max(abs(e[0]), abs(e[1]))
-    if largest >= 1 << 14 and s < 15:
-        return (rnd(e[0], 1), rnd(e[1], 1)), s + 1
-    if largest < 1 << 12 and s > 0:
+    if largest < 1 << 13 and s > s_min:
         return (e[0] * 2, e[1] * 2), s - 1
     return (e[0], e[1]), s
 
@@ -184,18 +205,15 @@ def offset_step(a: int, e: int, g: int, u: int) -> int:
 
 
 def offset_update(e, s: int, product, g: int, u) -> tuple[tuple[int, int], int]:
-    a = offset_input(product, s)
-    updated = (offset_step(a[0], e[0], g, u[0]), offset_step(a[1], e[1], g, u[1]))
-    return renormalize(updated, s)
-
-
-def seed_exponent(n: int) -> int:
-    return min(15, max(0, 16 - n))
+    a, e_aligned, s_aligned, s_min = offset_align(product, product_shift(product), e, s)
+    updated = (offset_step(a[0], e_aligned[0], g, u[0]),
+               offset_step(a[1], e_aligned[1], g, u[1]))
+    return renormalize(updated, s_aligned, s_min)
 
 
 def offset_seed(product, n: int) -> tuple[tuple[int, int], int]:
-    s = seed_exponent(n)
-    return renormalize(offset_input(product, s), s)
+    s_min = exponent_floor(n)
+    return offset_input(product, s_min), s_min
 
 
 # Rotation and angle
@@ -315,6 +333,8 @@ class BinTrace:
     word: int
     phase: int
     dither: int
+    a: tuple[int, int] = (0, 0)
+    s_align: int = 0
 
 
 class Demod:
@@ -397,6 +417,12 @@ class Demod:
         d, n = normalize(product)
         r, zero = rotate(d, e_old)
 
+        if mode == TRACKING:
+            a, _, s_align, _ = offset_align(product, n, e_old, s_old)
+        else:
+            s_align = exponent_floor(n)
+            a = offset_input(product, s_align)
+
         if mode == PRIMING:
             e_new, s_new = (0, 0), 0
             angle = 0
@@ -417,7 +443,8 @@ class Demod:
         self.phase[b] = phase
         tdata = pack_tdata(phase, b, self.pulse_count)
         self.trace.append(BinTrace(v, p_old, product, n, d, e_old, s_old,
-                                   r, zero, angle, self.memory_word(b), phase, dither))
+                                   r, zero, angle, self.memory_word(b), phase, dither,
+                                   a, s_align))
         return tdata
 
 

@@ -3,6 +3,7 @@
 
 import cmath
 import math
+import multiprocessing
 import os
 import random
 import sys
@@ -78,6 +79,36 @@ def cordic_figures():
           "'arithmetic' compares with the angle of the integer v, p and e, 'with p' with the "
           "unquantized phasors, so it includes the 16-bit v and 14-bit p",
           ["level", "|v|", "arith max", "arith mean", "arith rms", "with p max", "with p mean", "with p rms"], rows)
+
+
+def cordic_bias_figure():
+    generator = random.Random(4)
+    rows = []
+    means = []
+    errors_of_means = []
+    points = 12
+    samples = 6000
+    for point in range(points):
+        center = -0.01 + 0.02 * point / (points - 1)
+        spread = 3e-4 * (1e-3 / 3e-4) ** ((point % 4) / 3)
+        errors = []
+        for _ in range(samples):
+            theta = generator.gauss(center, spread)
+            radius = generator.uniform(1 << 14, 1 << 15)
+            r = (dm.sat16(round(radius * math.cos(theta))), dm.sat16(round(radius * math.sin(theta))))
+            errors.append(wrapped(dm.cordic_angle(r) * LSB - math.atan2(r[1], r[0])) / LSB)
+        mean = sum(errors) / samples
+        deviation = math.sqrt(sum((error - mean) ** 2 for error in errors) / (samples - 1))
+        means.append(mean)
+        errors_of_means.append(deviation / math.sqrt(samples))
+        rows.append([f"{center:+.4f}", f"{spread:.1e}", f"{mean:+.4f}", f"{deviation / math.sqrt(samples):.4f}"])
+    rows.append(["all", "", f"{sum(means) / points:+.4f}",
+                 f"{math.sqrt(sum(x * x for x in errors_of_means)) / points:.4f}"])
+    table("(a3) CORDIC mean error near angle 0, as a tracked bin sees it",
+          f"{points} operating points of {samples:,} r each, angle normal about the center with "
+          "the given spread, |r| uniform in [2^14, 2^15); error against atan2 of the integer r; "
+          f"per-point means range from {min(means):+.4f} to {max(means):+.4f} LSB",
+          ["center rad", "spread rad", "mean LSB", "std error LSB"], rows)
 
 
 # Offset tracking
@@ -181,6 +212,79 @@ def tracking_figures():
           ["g", "mean angle of e deg", "drift LSB/pulse"], alternating_rows)
 
 
+# Phase walk from the quantized estimate
+
+WALK_BINS = 32
+WALK_AMPLITUDE = 4000
+
+
+def phase_walk(job):
+    """rms phase difference to a float average at each checkpoint, and its prediction.
+
+    The reference averages the same integer products in floating point, seeds
+    on the same pulse and rotates by its estimate before updating it.
+    """
+    g, sigma, checkpoints, seed = job
+    cfg = dm.Config(gate_delay=3, bins=WALK_BINS, offset_gain=g)
+    demod = dm.Demod()
+    generator = random.Random(seed)
+    phases = [generator.uniform(-math.pi, math.pi) for _ in range(WALK_BINS)]
+    differentials = [generator.uniform(-0.5, 0.5) for _ in range(WALK_BINS)]
+    estimates = [0j] * WALK_BINS
+    references = [0.0] * WALK_BINS
+    inverse_power = 0.0
+    results = []
+    for pulse in range(checkpoints[-1] + 2):
+        values = []
+        for b in range(WALK_BINS):
+            differentials[b] += 1e-6
+            phases[b] += differentials[b]
+            value = cmath.rect(WALK_AMPLITUDE, phases[b])
+            value += complex(generator.gauss(0, sigma), generator.gauss(0, sigma))
+            values.append(quantized(value))
+        beats = demod.pulse_from_values(cfg, values)
+        if demod.mode == dm.PRIMING:
+            continue
+        for b, trace in enumerate(demod.trace):
+            product = complex(*trace.product)
+            if demod.mode == dm.SEEDING:
+                estimates[b] = product
+                continue
+            references[b] += cmath.phase(product * estimates[b].conjugate())
+            estimates[b] += (product - estimates[b]) / 2 ** g
+            inverse_power += 1 / abs(complex(*trace.e_old)) ** 2
+        tracked = pulse - 1
+        if tracked in checkpoints:
+            differences = [dm.wrap(dm.tdata_phase(beat) - round(reference / LSB), 32) * LSB
+                           for beat, reference in zip(beats, references)]
+            rms = math.sqrt(sum(x * x for x in differences) / WALK_BINS)
+            # A dithered step leaves 1/6 LSB^2 on average in each component
+            # of e, which e holds for about 2^g pulses.
+            predicted = 2 ** g * math.sqrt(inverse_power / WALK_BINS / 6)
+            results.append((tracked, rms, predicted))
+    return results
+
+
+def walk_figures(label=""):
+    jobs = []
+    for sigma, checkpoints in ((40, (1000, 10000, 20000)), (4, (1000, 10000))):
+        for g in (4, 7, 10):
+            jobs.append((g, sigma, checkpoints, 100 + g))
+    with multiprocessing.Pool(3) as pool:
+        outcomes = pool.map(phase_walk, jobs)
+    rows = []
+    for (g, sigma, _, _), results in zip(jobs, outcomes):
+        for tracked, rms, predicted in results:
+            rows.append([sigma, g, f"{tracked:,}", f"{rms:.4f}", f"{predicted:.4f}"])
+    table(f"(e) phase walk from the quantized offset estimate{label}",
+          f"{WALK_BINS} bins, |v| = {WALK_AMPLITUDE:,} with complex noise of the given sigma per "
+          "component, differential drifting by 1e-6 rad per pulse; rms over the bins of the "
+          "difference between the unwrapped phase and a floating-point exponential average "
+          "of the same products after T tracked pulses; predicted is 2^g * sqrt(sum of "
+          "1 / (6 |e|^2) over the pulses)",
+          ["sigma", "g", "T", "rms rad", "predicted rad"], rows)
+
+
 # Saturation
 
 def saturation_figures():
@@ -211,5 +315,7 @@ def saturation_figures():
 
 if __name__ == "__main__":
     cordic_figures()
+    cordic_bias_figure()
     tracking_figures()
     saturation_figures()
+    walk_figures()

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Checks of the reference model; --self-test-fault runs each against a broken model."""
 
+import cmath
 import contextlib
 import math
 import os
@@ -15,9 +16,9 @@ LSB = math.pi / 32768
 CHECKS = []
 
 
-def check(fault):
+def check(*faults):
     def register(function):
-        CHECKS.append((function, fault))
+        CHECKS.append((function, faults))
         return function
     return register
 
@@ -30,6 +31,13 @@ def patched(target, name, value):
         yield
     finally:
         setattr(target, name, original)
+
+
+def patched_all(target, values):
+    stack = contextlib.ExitStack()
+    for name, value in values.items():
+        stack.enter_context(patched(target, name, value))
+    return stack
 
 
 def angle_error(angle, ideal):
@@ -401,7 +409,7 @@ def dither_register():
 def fault_slow_offset():
     original = dm.offset_update
     return patched(dm, "offset_update",
-                   lambda e, s, product, g: original(e, s, product, g + 1))
+                   lambda e, s, product, g, u: original(e, s, product, g + 1, u))
 
 
 @check(fault_slow_offset)
@@ -501,36 +509,162 @@ def pulse_count_and_modes():
     return ok, f"{len(sequence)} pulses as expected, count wraps to {dm.tdata_pulse(beats[0])}"
 
 
-# Offset arithmetic
+# Alignment
 
-def fault_renormalize_late():
-    def renormalize(e, s):
+def fault_no_alignment():
+    def offset_align(product, n, e, s):
+        return dm.offset_input(product, s), (e[0], e[1]), s, dm.exponent_floor(n)
+    return patched(dm, "offset_align", offset_align)
+
+
+def fault_previous_offset_rule():
+    def offset_align(product, n, e, s):
+        return dm.offset_input(product, s), (e[0], e[1]), s, 0
+
+    def renormalize(e, s, s_min):
         largest = max(abs(e[0]), abs(e[1]))
-        if largest > 1 << 14 and s < 15:
+        if largest >= 1 << 14 and s < 15:
             return (dm.rnd(e[0], 1), dm.rnd(e[1], 1)), s + 1
         if largest < 1 << 12 and s > 0:
             return (e[0] * 2, e[1] * 2), s - 1
-        return e, s
+        return (e[0], e[1]), s
+
+    def offset_seed(product, n):
+        s = min(15, max(0, 16 - n))
+        return renormalize(dm.offset_input(product, s), s, 0)
+
+    return patched_all(dm, {"offset_align": offset_align, "renormalize": renormalize,
+                            "offset_seed": offset_seed})
+
+
+def against_float_average(g, amplitudes, gains, rate=2e-5, seed=5):
+    """One bin through the model and through a floating-point exponential average.
+
+    The reference takes the same integer v and p, seeds on the same pulse and
+    rotates by its estimate before updating it, so the two phases differ only
+    by the fixed-point arithmetic. Returns the clipped a count, the largest
+    phase difference in rad and the number of tracked pulses.
+    """
+    cfg = dm.Config(gate_delay=3, bins=1, offset_gain=g)
+    demod = dm.Demod()
+    generator = random.Random(seed)
+    phase = generator.uniform(-math.pi, math.pi)
+    differential = 0.2
+    estimate = 0j
+    reference = 0.0
+    clipped = 0
+    worst = 0.0
+    tracked = 0
+    for amplitude, gain in zip(amplitudes, gains):
+        differential += rate
+        phase += differential
+        cfg.bin_gain = gain
+        beat = demod.pulse(cfg, dm.beat_words(cfg, [dm.phasor(amplitude, phase)]))[0]
+        trace = demod.trace[0]
+        product = complex(*trace.product)
+        if demod.mode == dm.SEEDING:
+            estimate = product
+        elif demod.mode == dm.TRACKING:
+            reference += cmath.phase(product * estimate.conjugate())
+            estimate += (product - estimate) / 2 ** g
+            exact = (dm.rnd(trace.product[0], trace.s_align), dm.rnd(trace.product[1], trace.s_align))
+            clipped += exact != trace.a
+            tracked += 1
+        difference = dm.wrap(dm.tdata_phase(beat) - round(reference / LSB), 32) * LSB
+        worst = max(worst, abs(difference))
+    return clipped, worst, tracked
+
+
+def walk_bound(g, tracked):
+    # Each dithered step leaves at most 1/2 LSB rms in a component of e, and e
+    # carries it for about 2^g pulses, so the phase walks by 2^g * sqrt(T / 4)
+    # LSB of e after T pulses. With |e| >= 2^13 that is the bound below at
+    # five sigma. Angle rounding adds well under 0.01 rad over these runs.
+    return 5 * 2 ** g * math.sqrt(tracked / 4) / 2 ** 13
+
+
+@check(fault_previous_offset_rule, fault_no_alignment)
+def gain_step_aligned():
+    """G steps from 0 to 3 mid-run: no a clips and the phase follows a float average."""
+    details = []
+    ok = True
+    for g in (4, 7):
+        half = 16 * 2 ** g
+        gains = [0] * half + [3] * half
+        clipped, worst, tracked = against_float_average(g, [500.0] * (2 * half), gains)
+        bound = walk_bound(g, tracked)
+        ok = ok and clipped == 0 and worst <= bound
+        details.append(f"g={g}: {clipped} clipped a, phase off by up to {worst:.4f} rad "
+                       f"(bound {bound:.3f}) over {tracked} pulses")
+    return ok, ", ".join(details)
+
+
+@check(fault_no_alignment)
+def fade_aligned():
+    """A 20 dB fade and recovery within 2^g pulses: no a clips, the phase follows."""
+    details = []
+    ok = True
+    for g in (5, 7):
+        ramp = 2 ** (g - 3)
+        hold = 2 ** g - 2 * ramp
+        levels = ([0.0] * (8 * 2 ** g) + [-20.0 * (k + 1) / ramp for k in range(ramp)]
+                  + [-20.0] * hold + [-20.0 * (ramp - 1 - k) / ramp for k in range(ramp)]
+                  + [0.0] * (8 * 2 ** g))
+        amplitudes = [1100.0 * 10 ** (level / 20) for level in levels]
+        clipped, worst, tracked = against_float_average(g, amplitudes, [0] * len(levels))
+        bound = walk_bound(g, tracked)
+        ok = ok and clipped == 0 and worst <= bound
+        details.append(f"g={g}: {clipped} clipped a, phase off by up to {worst:.4f} rad "
+                       f"(bound {bound:.3f}) over {tracked} pulses")
+    return ok, ", ".join(details)
+
+
+# Offset arithmetic
+
+def fault_renormalize_at_boundary():
+    def renormalize(e, s, s_min):
+        largest = max(abs(e[0]), abs(e[1]))
+        if largest <= 1 << 13 and s > s_min:
+            return (e[0] * 2, e[1] * 2), s - 1
+        return (e[0], e[1]), s
     return patched(dm, "renormalize", renormalize)
 
 
-@check(fault_renormalize_late)
+def fault_alignment_truncates():
+    def offset_align(product, n, e, s):
+        s_min = dm.exponent_floor(n)
+        if s < s_min:
+            shift = s_min - s
+            return dm.offset_input(product, s_min), (e[0] >> shift, e[1] >> shift), s_min, s_min
+        return dm.offset_input(product, s), (e[0], e[1]), s, s_min
+    return patched(dm, "offset_align", offset_align)
+
+
+@check(fault_renormalize_at_boundary, fault_alignment_truncates)
 def offset_arithmetic():
-    """Dithered floor step, renormalization bounds and the seed exponent."""
+    """Dithered floor step, alignment, downward renormalization and the seed."""
     cases = [
         (dm.offset_step(5, 0, 10, 0), 0), (dm.offset_step(5, 0, 10, 1019), 1),
         (dm.offset_step(-5, 0, 10, 4), -1), (dm.offset_step(-5, 0, 10, 5), 0),
         (dm.offset_step(7, 7, 10, 1023), 7), (dm.offset_step(1000, 0, 4, 0), 62),
         (dm.offset_step(1000, 0, 4, 15), 63), (dm.offset_step(-1000, 0, 4, 7), -63),
         (dm.offset_step(-1000, 0, 4, 8), -62), (dm.offset_step(32767, -32768, 4, 15), -28672),
-        (dm.renormalize((16384, -3), 3), ((8192, -1), 4)),
-        (dm.renormalize((-16384, 5), 15), ((-16384, 5), 15)),
-        (dm.renormalize((4095, -4095), 1), ((8190, -8190), 0)),
-        (dm.renormalize((4095, 0), 0), ((4095, 0), 0)),
-        (dm.renormalize((4096, 16383), 5), ((4096, 16383), 5)),
-        (dm.seed_exponent(0), 15), (dm.seed_exponent(1), 15), (dm.seed_exponent(10), 6),
-        (dm.seed_exponent(16), 0), (dm.seed_exponent(30), 0),
+        (dm.exponent_floor(0), 15), (dm.exponent_floor(1), 14), (dm.exponent_floor(10), 5),
+        (dm.exponent_floor(15), 0), (dm.exponent_floor(30), 0),
+        (dm.offset_align(((1 << 29) - 1, -3 << 26), 1, (-3, 16383), 9),
+         ((32767, -12288), (0, 512), 14, 14)),
+        (dm.offset_align((-(1 << 29), 5 << 20), 1, (-6, 6), 12),
+         ((-32768, 320), (-1, 2), 14, 14)),
+        (dm.offset_align((1 << 20, 0), 9, (20000, -300), 9), ((2048, 0), (20000, -300), 9, 6)),
+        (dm.offset_align((1000, -1000), 20, (-7, 7), 0), ((1000, -1000), (-7, 7), 0, 0)),
+        (dm.renormalize((8191, -8191), 6, 5), ((16382, -16382), 5)),
+        (dm.renormalize((8192, 3), 6, 5), ((8192, 3), 6)),
+        (dm.renormalize((-8191, 0), 5, 5), ((-8191, 0), 5)),
+        (dm.renormalize((100, 0), 9, 0), ((200, 0), 8)),
+        (dm.renormalize((32767, -32768), 15, 0), ((32767, -32768), 15)),
         (dm.offset_seed((0, 0), 30), ((0, 0), 0)),
+        (dm.offset_seed((1 << 24, 0), 5), ((16384, 0), 10)),
+        (dm.offset_seed(((1 << 30) - 1, -(1 << 30)), 0), ((32767, -32768), 15)),
         (dm.normalize((0, 0)), ((0, 0), 30)),
     ]
     bad = [case for case in cases if case[0] != case[1]]
@@ -617,18 +751,19 @@ def main():
 def self_test_fault():
     caught = 0
     missed = 0
-    for function, fault in CHECKS:
-        with fault():
-            try:
-                ok, detail = function()
-            except Exception as error:
-                ok, detail = False, f"raised {error!r}"
-        if ok:
-            print(f"MISSED {function.__name__} passes under {fault.__name__}: {detail}")
-            missed += 1
-        else:
-            print(f"CAUGHT {function.__name__} fails as expected under {fault.__name__}: {detail}")
-            caught += 1
+    for function, faults in CHECKS:
+        for fault in faults:
+            with fault():
+                try:
+                    ok, detail = function()
+                except Exception as error:
+                    ok, detail = False, f"raised {error!r}"
+            if ok:
+                print(f"MISSED {function.__name__} passes under {fault.__name__}: {detail}")
+                missed += 1
+            else:
+                print(f"CAUGHT {function.__name__} fails as expected under {fault.__name__}: {detail}")
+                caught += 1
     print(f"{caught} passed, {missed} failed")
     return 1 if missed else 0
 

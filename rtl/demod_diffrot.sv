@@ -1,12 +1,14 @@
 // Differential phasor, offset rotation and offset update
 //
 // Each bin value v is multiplied by the conjugate of the bin's previous phasor
-// p. The product P is normalized into d and scaled by the bin's exponent into
-// a. Then d is rotated by the conjugate of the stored offset estimate e, while
-// e and its exponent s take one dithered averaging step towards a. Every
-// multiplier is split over two register stages on the low and high halves of
-// its stored operand (p or e), so each stage holds one compression tree and
-// one adder.
+// p. The product P is normalized into d and scaled into a by a working
+// exponent, which is the stored exponent s raised where needed so that a holds
+// P without clipping. Then d is rotated by the conjugate of the stored offset
+// estimate e, while e, aligned to the working exponent, takes one dithered
+// averaging step towards a, and its exponent falls by one when a small e
+// leaves room. Every multiplier is split over two register stages on the low
+// and high halves of its stored operand (p or e), so each stage holds one
+// compression tree and one adder.
 module demod_diffrot (
   input  logic        clk,
   input  logic        rst_n,
@@ -69,6 +71,34 @@ module demod_diffrot (
       scale_round = 16'sh7fff;
     end else begin
       scale_round = quotient + 16'(round_bit);
+    end
+  endfunction
+
+  // rnd(x, s) with s given one-hot, for an x whose quotient fits in 16 bits
+  function automatic logic signed [15:0] select_round(input logic [30:0] word, input logic [15:0] select);
+    logic [15:0] quotient;
+    logic        round_bit;
+
+    quotient = 16'd0;
+    round_bit = 1'b0;
+
+    for (int shift = 0; shift < 16; shift++) begin
+      quotient = quotient | ({16{select[shift]}} & word[shift +: 16]);
+      if (shift > 0) begin
+        round_bit = round_bit | (select[shift] & word[shift - 1]);
+      end
+    end
+
+    select_round = quotient + 16'(round_bit);
+  endfunction
+
+  // Position of the set bit of a one-hot word
+  function automatic logic [3:0] one_hot_index(input logic [15:0] select);
+    one_hot_index = 4'd0;
+    for (int position = 0; position < 16; position++) begin
+      if (select[position]) begin
+        one_hot_index = one_hot_index | 4'(position);
+      end
     end
   endfunction
 
@@ -197,30 +227,47 @@ module demod_diffrot (
     exponent5 <= prev_word[63:60];
   end
 
-  // E6: P, its shared count of redundant sign bits, exponent of a
+  // E6: P, its shared count of redundant sign bits, working exponent
   logic signed [30:0] p_sum_i;
   logic signed [30:0] p_sum_q;
   logic [29:0]        p_sign_free;
   logic [4:0]         p_shift;
-  logic [3:0]         seed_exponent;
-  logic [3:0]         average_exponent;
 
   assign p_sum_i = (p_high_i5 <<< 7) + p_low_i5;
   assign p_sum_q = (p_high_q5 <<< 7) + p_low_q5;
   assign p_sign_free = (p_sum_i[29:0] ^ {30{p_sum_i[30]}}) | (p_sum_q[29:0] ^ {30{p_sum_q[30]}});
   assign p_shift = 5'(leading_zeros({p_sign_free, 2'b11}));
 
-  // The seeding pulse scales a by its own exponent rather than the stored one.
-  assign seed_exponent = (p_shift == 5'd0) ? 4'd15 : (p_shift >= 5'd16) ? 4'd0 : 4'(5'd16 - p_shift);
-  assign average_exponent = (mode == MODE_SEEDING) ? seed_exponent : exponent5;
-
-  // One-hot scale of a, decoded here so that E7 selects bits instead of shifting
-  logic [15:0] scale_select;
+  // The lowest exponent that holds P is at least k exactly when P has a
+  // significant bit at 14 + k or above. The working exponent is formed as a
+  // thermometer code from those bits rather than from p_shift, to keep the
+  // sign count off this path.
+  logic [16:0] minimum_thermometer;
+  logic [16:0] stored_thermometer;
+  logic [16:0] average_thermometer;
 
   always_comb begin
-    scale_select = 16'd0;
-    scale_select[average_exponent] = 1'b1;
+    for (int position = 0; position < 17; position++) begin
+      minimum_thermometer[position] = position == 0 || (position < 16 && (|(p_sign_free >> (14 + position))));
+      stored_thermometer[position] = position <= int'(exponent5);
+    end
   end
+
+  // The seeding pulse uses the lowest exponent, whatever is stored.
+  assign average_thermometer = (mode == MODE_SEEDING) ? minimum_thermometer : (minimum_thermometer | stored_thermometer);
+
+  // One-hot working exponent, decoded here so that E7 selects bits instead of shifting
+  logic [15:0] scale_select;
+
+  assign scale_select = average_thermometer[15:0] & ~average_thermometer[16:1];
+
+  // e on the scale of P, so that the select of a also aligns it. Outside
+  // seeding s_a >= s, so the aligned quotient always fits in 16 bits.
+  logic [30:0] scaled_offset_i;
+  logic [30:0] scaled_offset_q;
+
+  assign scaled_offset_i = {{15{offset5[15]}}, offset5[15:0]} << exponent5;
+  assign scaled_offset_q = {{15{offset5[31]}}, offset5[31:16]} << exponent5;
 
   // The Q half loads from its own clock gate. On one gate yosys would merge
   // the two scale registers, and every select bit would drive both halves.
@@ -228,6 +275,8 @@ module demod_diffrot (
   logic signed [30:0] p_q6;
   logic [15:0]        scale_i6;
   logic [15:0]        scale_q6;
+  logic [30:0]        scaled_offset_i6;
+  logic [30:0]        scaled_offset_q6;
   logic [4:0]         p_shift6;
   logic [27:0]        phasor6;
   logic [31:0]        offset6;
@@ -236,18 +285,20 @@ module demod_diffrot (
   always_ff @(posedge clk6) begin
     p_i6 <= p_sum_i;
     scale_i6 <= scale_select;
+    scaled_offset_i6 <= scaled_offset_i;
     p_shift6 <= p_shift;
     phasor6 <= phasor5;
     offset6 <= offset5;
-    exponent6 <= average_exponent;
+    exponent6 <= exponent5;
   end
 
   always_ff @(posedge clk6_imag) begin
     p_q6 <= p_sum_q;
     scale_q6 <= scale_select;
+    scaled_offset_q6 <= scaled_offset_q;
   end
 
-  // E7: normalized d and scaled a
+  // E7: normalized d, scaled a, aligned e
   logic signed [30:0] p_norm_i;
   logic signed [30:0] p_norm_q;
   logic signed [17:0] d_round_i;
@@ -257,6 +308,13 @@ module demod_diffrot (
   assign p_norm_q = p_q6 <<< p_shift6;
   assign d_round_i = ($signed(p_norm_i[30:14]) + 18'sd1) >>> 1;
   assign d_round_q = ($signed(p_norm_q[30:14]) + 18'sd1) >>> 1;
+
+  // The exponent may fall only above the lowest one, s + n >= 16 with s > 0.
+  logic [5:0] exponent_sum;
+  logic       fall_allowed;
+
+  assign exponent_sum = 6'(exponent6) + 6'(p_shift6);
+  assign fall_allowed = mode != MODE_SEEDING && exponent6 != 4'd0 && exponent_sum >= 6'd16;
 
   // Each half of the rotation (R_I and R_Q) gets its own copy of d and e
   // behind its own clock gate, so that an operand bit drives one multiplier
@@ -271,7 +329,10 @@ module demod_diffrot (
   logic signed [15:0] imag_e_q7;
   logic signed [15:0] a_i7;
   logic signed [15:0] a_q7;
+  logic signed [15:0] aligned_i7;
+  logic signed [15:0] aligned_q7;
   logic [3:0]         exponent7;
+  logic               fall7;
   logic [27:0]        phasor7;
 
   always_ff @(posedge clk7) begin
@@ -280,7 +341,9 @@ module demod_diffrot (
     e_i7 <= offset6[15:0];
     e_q7 <= offset6[31:16];
     a_i7 <= scale_round(p_i6, scale_i6);
-    exponent7 <= exponent6;
+    aligned_i7 <= select_round(scaled_offset_i6, scale_i6);
+    exponent7 <= one_hot_index(scale_i6);
+    fall7 <= fall_allowed;
     phasor7 <= phasor6;
   end
 
@@ -290,6 +353,7 @@ module demod_diffrot (
     imag_e_i7 <= offset6[15:0];
     imag_e_q7 <= offset6[31:16];
     a_q7 <= scale_round(p_q6, scale_q6);
+    aligned_q7 <= select_round(scaled_offset_q6, scale_q6);
   end
 
   // E8: partial products of d and conj(e), offset difference
@@ -314,8 +378,8 @@ module demod_diffrot (
   assign imag_e_q_high = imag_e_q7[15:8];
 
   // On the seeding pulse the base is zero, so the update below yields e' = a.
-  assign base_i = (mode == MODE_SEEDING) ? 16'sd0 : e_i7;
-  assign base_q = (mode == MODE_SEEDING) ? 16'sd0 : imag_e_q7;
+  assign base_i = (mode == MODE_SEEDING) ? 16'sd0 : aligned_i7;
+  assign base_q = (mode == MODE_SEEDING) ? 16'sd0 : aligned_q7;
 
   logic signed [24:0] r_low_i8;
   logic signed [24:0] r_high_i8;
@@ -326,6 +390,7 @@ module demod_diffrot (
   logic signed [15:0] base_i8;
   logic signed [15:0] base_q8;
   logic [3:0]         exponent8;
+  logic               fall8;
   logic [27:0]        phasor8;
 
   // The dither advances at E8 for every bin in any mode, so it already holds
@@ -351,6 +416,7 @@ module demod_diffrot (
     base_i8 <= base_i;
     base_q8 <= base_q;
     exponent8 <= exponent7;
+    fall8 <= fall7;
     phasor8 <= phasor7;
   end
 
@@ -386,6 +452,7 @@ module demod_diffrot (
   logic signed [15:0] base_i9;
   logic signed [15:0] base_q9;
   logic [3:0]         exponent9;
+  logic               fall9;
   logic [27:0]        phasor9;
 
   always_ff @(posedge clk9) begin
@@ -397,6 +464,7 @@ module demod_diffrot (
     base_i9 <= base_i8;
     base_q9 <= base_q8;
     exponent9 <= exponent8;
+    fall9 <= fall8;
     phasor9 <= phasor8;
   end
 
@@ -413,11 +481,7 @@ module demod_diffrot (
 
   logic signed [15:0] update_i;
   logic signed [15:0] update_q;
-  logic signed [16:0] update_up_i;
-  logic signed [16:0] update_up_q;
-  logic               offset_large;
   logic               offset_small;
-  logic               exponent_up;
   logic               exponent_down;
   logic signed [15:0] renorm_i;
   logic signed [15:0] renorm_q;
@@ -426,20 +490,12 @@ module demod_diffrot (
   // The step never carries e past a, so e' fits in 16 bits.
   assign update_i = base_i9 + step_i9;
   assign update_q = base_q9 + step_q9;
-  assign update_up_i = (base_i9 + step_i9 + 17'sd1) >>> 1;
-  assign update_up_q = (base_q9 + step_q9 + 17'sd1) >>> 1;
 
-  assign offset_large = update_i >= 16'sd16384 || update_i <= -16'sd16384 || update_q >= 16'sd16384 || update_q <= -16'sd16384;
-  assign offset_small = update_i < 16'sd4096 && update_i > -16'sd4096 && update_q < 16'sd4096 && update_q > -16'sd4096;
-  assign exponent_up = offset_large && exponent9 != 4'd15;
-  assign exponent_down = offset_small && exponent9 != 4'd0;
+  assign offset_small = update_i < 16'sd8192 && update_i > -16'sd8192 && update_q < 16'sd8192 && update_q > -16'sd8192;
+  assign exponent_down = offset_small && fall9;
 
   always_comb begin
-    if (exponent_up) begin
-      renorm_i = update_up_i[15:0];
-      renorm_q = update_up_q[15:0];
-      renorm_exponent = exponent9 + 4'd1;
-    end else if (exponent_down) begin
+    if (exponent_down) begin
       renorm_i = update_i <<< 1;
       renorm_q = update_q <<< 1;
       renorm_exponent = exponent9 - 4'd1;

@@ -797,7 +797,7 @@ def run_range() -> Run:
     run.settle()
     for group, (a, b) in enumerate(CORDIC_EDGE_PHASORS):
         trace = run.model.trace[3 * group + 2]
-        if trace.v != (2 * a, 2 * b) or trace.e_old != (8192, 0) or trace.p_old != (2048, 0):
+        if trace.v != (2 * a, 2 * b) or trace.e_old != (16384, 0) or trace.p_old != (2048, 0):
             raise RuntimeError(f"range: CORDIC edge group {group} lost its setup: {trace}")
     run.check_status()
     return run
