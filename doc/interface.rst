@@ -72,9 +72,11 @@ tdata bits     content
 
 ``m_axis_tlast`` is high with the beat of bin N - 1 and low in every other
 cycle. ``m_axis_tvalid`` is low between pulses and during a core reset.
-``m_axis_tdata`` changes only with a beat and holds the last one while
-``m_axis_tvalid`` is low. It is not reset, so it is unknown until the first
-beat after power-up.
+``m_axis_tdata`` is only meaningful with ``m_axis_tvalid``. Between beats
+it holds the last beat, with one exception: a core reset that lands while a
+beat is in the output stage lets that beat's data reach ``m_axis_tdata``
+with ``m_axis_tvalid`` low. It is not reset, so it is unknown until the
+first beat after power-up.
 
 The latency is 22 cycles for every bin and every K. If bin b's closing word
 is sampled at edge E0, the framer samples its beat at E22. At full valid,

@@ -390,8 +390,9 @@ accepted, so L_read is also bounded by the D + K - 1 words from the
 trigger word to bin 0's close. The phase word follows the same rule with
 its own W and a negative lead, because it is read after the close (so that
 it reaches E19) and written after E20. Its margin is therefore much wider.
-The testbench asserts read after write on every read, and one of its runs
-drives one bin at the minimum interval.
+Assertions in ``demod_ctrl`` check read after write on every read in
+simulation, and the ``gaps`` run of the testbench drives one bin at the
+minimum interval and checks its beats bit-exactly.
 
 Clocks and resets
 -----------------
