@@ -1,8 +1,16 @@
 # Share of flip-flops clocked through a clock gate
 # usage: openroad -exit -no_init checks/gated_flops.tcl  (DB = database, LIMIT = least share in percent)
 
-set db_file $::env(DB)
+set db_file build/flow/results/ihp-sg13g2/pahrump_demod/base/6_final.odb
+if {[info exists ::env(DB)]} {
+  set db_file $::env(DB)
+}
 set limit [expr {[info exists ::env(LIMIT)] ? $::env(LIMIT) : 90.0}]
+if {![file exists $db_file]} {
+  puts "error: $db_file not found"
+  puts "gated flops: FAIL"
+  exit 1
+}
 read_db $db_file
 set block [ord::get_db_block]
 
@@ -74,7 +82,8 @@ foreach inst [$block getInsts] {
 }
 
 if {$total == 0} {
-  puts "FAIL: no flip-flops found in $db_file"
+  puts "error: no flip-flops found in $db_file"
+  puts "gated flops: FAIL"
   exit 1
 }
 set share [expr {100.0 * $gated / $total}]
@@ -84,7 +93,8 @@ foreach source [lsort [array names ungated_by]] {
   puts [format "  ungated via %-24s %5d  e.g. %s" $source [llength $names] [lrange $names 0 2]]
 }
 if {$share < $limit} {
-  puts "FAIL: gated share below the limit"
+  puts "error: gated share below the limit"
+  puts "gated flops: FAIL"
   exit 1
 }
-puts "PASS"
+puts "gated flops: PASS"

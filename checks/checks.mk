@@ -1,0 +1,48 @@
+# Project checks of the targets that signoff does not measure
+#
+# Included from the Makefile. Each target reads the flow's final results unless
+# CHECK_DB, CHECK_NETLIST, CHECK_SPEF or CHECK_GDS name other files, and fails
+# the make on FAIL.
+
+CHECK_RESULTS ?= $(CURDIR)/build/flow/results/ihp-sg13g2/pahrump_demod/base
+CHECK_DB ?= $(CHECK_RESULTS)/6_final.odb
+CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
+CHECK_GDS ?= $(CHECK_RESULTS)/6_final.gds
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+
+.PHONY: checks check-power check-reset check-topmetal2 check-gating check-scan
+
+# Every check runs, so that one failure does not hide the next
+checks:
+	status=0; \
+	for check in check-power check-reset check-topmetal2 check-gating check-scan; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+check-power:
+	python3 checks/power_ratios.py --db $(CHECK_DB) --spef $(CHECK_SPEF)
+
+check-reset:
+	python3 checks/reset_x.py --netlist $(CHECK_NETLIST)
+
+check-topmetal2:
+	status=0; \
+	$(CHECK_PYTHON) checks/topmetal2.py $(CHECK_GDS) || status=1; \
+	DB=$(CHECK_DB) openroad -python -no_init -exit checks/top_layer.py || status=1; \
+	exit $$status
+
+check-gating:
+	DB=$(CHECK_DB) openroad -no_init -exit checks/gated_flops.tcl
+
+check-scan:
+	python3 tests/scan/scan_shift.py $(CHECK_NETLIST)
+
+# Fault inputs, built in build/checks/faults
+.PHONY: fault-ungated-db fault-topmetal2-gds
+fault-ungated-db:
+	DB=$(CHECK_DB) OUT=build/checks/faults/ungated.odb openroad -no_init -exit checks/ungate_flops.tcl
+
+fault-topmetal2-gds:
+	$(CHECK_PYTHON) checks/topmetal2.py $(CHECK_GDS) --write-fault build/checks/faults/topmetal2.gds
