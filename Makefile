@@ -10,6 +10,7 @@ export PDK_ROOT ?= /opt/pdk
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pahrump_demod/base
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/pahrump_demod/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/pahrump_demod/base
 STAMPS := $(FLOW_WORK)/stamps
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(ORFS_FLOW)/Makefile \
@@ -37,6 +38,16 @@ define run_stage
 	fi
 endef
 
+# stage_figures STAGE: timing at both corners and the run's figures for the
+# run table, in build/flow/runs/STAGE.txt
+define stage_figures
+	@mkdir -p $(FLOW_WORK)/runs
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_LOGS=$(FLOW_LOGS) FLOW_REPORTS=$(FLOW_REPORTS) REPORT_STAGE=$(1) \
+	  openroad -no_init -threads 4 -exit flow/stage_figures.tcl > $(FLOW_WORK)/runs/$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/runs/$(1).log; exit 1; }
+	@cat $(FLOW_WORK)/runs/$(1).txt
+endef
+
 .PHONY: synth floorplan gp place
 synth:
 	$(call run_stage,synth,,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_RESULTS)/1_synth.odb)
@@ -49,6 +60,53 @@ gp: floorplan
 
 place: gp
 	$(call run_stage,place,$(STAMPS)/gp,$(PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(FLOW_RESULTS)/3_place.odb)
+
+CTS_INPUTS = flow/back_end.mk flow/clock_tree.tcl flow/post_cts.tcl
+ROUTE_INPUTS = flow/pre_global_route.tcl
+DETAIL_ROUTE_INPUTS = flow/post_detail_route.tcl flow/extract_corners.tcl
+FINISH_INPUTS = $(wildcard flow/final_report.tcl)
+
+.PHONY: cts route finish
+cts: place
+	$(call run_stage,cts,$(STAMPS)/place,$(CTS_INPUTS),do-4_1_cts do-4_cts,$(FLOW_RESULTS)/4_cts.odb)
+	$(call stage_figures,4_cts)
+
+route: cts
+	$(call run_stage,route,$(STAMPS)/cts,$(ROUTE_INPUTS),do-5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb)
+	$(call stage_figures,5_1_grt)
+	$(call run_stage,detail_route,$(STAMPS)/route,$(DETAIL_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(FLOW_RESULTS)/5_route.odb)
+	$(call stage_figures,5_route)
+
+finish: route
+	$(call run_stage,finish,$(STAMPS)/detail_route,$(FINISH_INPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(FLOW_RESULTS)/6_final.gds)
+	$(call stage_figures,6_final)
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own.
+VIEWS := $(CURDIR)/build/views
+.PHONY: views
+views: finish
+	@mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/pahrump_demod.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/pahrump_demod.v
+	cp constraints/pahrump_demod.sdc constraints/pahrump_demod.func.sdc constraints/pahrump_demod.shift.sdc $(VIEWS)/
+	for corner in slow fast; do \
+	  FLOW_RESULTS=$(FLOW_RESULTS) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner \
+	    openroad -no_init -threads 4 -exit flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	ls -l $(VIEWS)
+
+# Layout checks and picture
+.PHONY: check-layout layout-picture
+check-layout: finish
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) FLOW_LOGS=$(FLOW_LOGS) \
+	  openroad -no_init -threads 4 -exit flow/check_route.tcl
+	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds -r flow/check_layout.py
+
+layout-picture: finish
+	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds -rd layers=$(ORFS_FLOW)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  -rd out=doc/layout.png -r flow/layout_picture.py
 
 # Checks
 .PHONY: check-constraints check-floorplan
@@ -69,12 +127,20 @@ timing-place: place
 	FLOW_RESULTS=$(FLOW_RESULTS) REPORT_STAGE=3_place \
 	  openroad -no_init -threads 4 -exit flow/report_timing.tcl | tee $(FLOW_WORK)/timing_place.txt
 
+# Generated test cases
+# The committed cases must be what the generator and the model give now.
+.PHONY: check-cases
+check-cases:
+	python3 tests/gen_cases.py > /dev/null
+	git diff --exit-code --stat -- tests/cases
+
 # Continuous integration
 # Every step runs, so that one failure does not hide the next.
 .PHONY: ci
 ci:
 	status=0; \
-	signoff run signoff/pahrump_demod.toml --only lock,design,bench,mutants --out build/signoff_ci || status=1; \
+	$(MAKE) check-cases || status=1; \
+	signoff run signoff/pahrump_demod.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci || status=1; \
 	$(MAKE) gp || status=1; \
 	$(MAKE) check-constraints || status=1; \
 	signoff run signoff/pahrump_demod.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff_early \

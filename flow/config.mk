@@ -59,3 +59,6 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # Sign-off constraints, re-read once the clock tree is built
 export PAHRUMP_SDC = $(SDC_FILE)
+
+# Clock tree, routing and hand-off settings
+include $(PROJECT_DIR)/flow/back_end.mk

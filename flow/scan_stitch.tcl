@@ -42,6 +42,35 @@ proc scan_clock_source {iterm} {
   return {}
 }
 
+# Whether the functional reset reaches a flop. Synthesis ties RESET_B high
+# on registers without a reset, and ties.tcl may have split that tie net.
+proc scan_has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL"} {
+    return 0
+  }
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [scan_net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_tie} $master_name]} {
+      return 0
+    }
+    if {![regexp {^sg13g2_(buf|clkbuf|dlygate)} $master_name]} {
+      return 1
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
 proc scan_inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -82,26 +111,36 @@ proc scan_bisect {units parts} {
   return [concat [scan_bisect $low $low_parts] [scan_bisect $high [expr {$parts - $low_parts}]]]
 }
 
-# Nearest-neighbour order, walked back from the scan_out end so that the last
-# flop sits near its output pin
-proc scan_nearest_order {units x y} {
-  set order {}
-  while {[llength $units] > 0} {
-    set best_index 0
-    set best_distance -1
-    set index 0
-    foreach unit $units {
+# Index of the unit nearest to a point, or -1. With ends_only, only units
+# that may end a chain count.
+proc scan_nearest_unit {units x y ends_only} {
+  set best_index -1
+  set best_distance -1
+  set index 0
+  foreach unit $units {
+    if {!$ends_only || [lindex $unit 4]} {
       set distance [expr {abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y)}]
       if {$best_distance < 0 || $distance < $best_distance} {
         set best_distance $distance
         set best_index $index
       }
-      incr index
     }
-    set unit [lindex $units $best_index]
-    set units [lreplace $units $best_index $best_index]
+    incr index
+  }
+  return $best_index
+}
+
+# Nearest-neighbour order, walked back from the given end unit so that the
+# chain reaches it last
+proc scan_nearest_order {units end_unit} {
+  set order [lindex $end_unit 3]
+  lassign $end_unit x y
+  while {[llength $units] > 0} {
+    set index [scan_nearest_unit $units $x $y 0]
+    set unit [lindex $units $index]
+    set units [lreplace $units $index $index]
     set order [concat [lindex $unit 3] $order]
-    lassign [scan_inst_center [lindex $unit 3 0]] x y
+    lassign $unit x y
   }
   return $order
 }
@@ -204,16 +243,23 @@ dict for {inst clock} $scan_flops {
 utl::info FLW 717 "scan_stitch: [dict size $first_stages] synchronizers kept in stage order"
 
 # Placement units: a flop, or a synchronizer's two stages
+# A unit may end a chain when the functional reset clears its last flop.
+# scan_out then shows a known value after reset, even where the clock of that
+# flop stays gated off.
+set end_count 0
 dict for {inst clock} $scan_flops {
   if {[dict exists $second_stages $inst]} {
     continue
   }
   lassign [scan_inst_center $inst] x y
   if {[dict exists $first_stages $inst]} {
-    set unit [list $x $y 2 [list $inst [dict get $first_stages $inst]]]
+    set flops [list $inst [dict get $first_stages $inst]]
   } else {
-    set unit [list $x $y 1 [list $inst]]
+    set flops [list $inst]
   }
+  set ends_chain [scan_has_reset [lindex $flops end]]
+  incr end_count $ends_chain
+  set unit [list $x $y [llength $flops] $flops $ends_chain]
   if {$clock eq "core_clk"} {
     lappend core_units $unit
   } else {
@@ -230,7 +276,6 @@ if {[llength $ring_units] == 0} {
 set core_box [$block getCoreArea]
 set chains [scan_bisect $core_units 8]
 lappend chains $ring_units
-set ordered {}
 set pin_places {}
 for {set chain 0} {$chain < 9} {incr chain} {
   set units [lindex $chains $chain]
@@ -256,7 +301,76 @@ for {set chain 0} {$chain < 9} {incr chain} {
     set y [expr {max([$core_box yMin], min([$core_box yMax], $y))}]
     dict set pin_places [$port getName] [list $x $y]
   }
-  lappend ordered [scan_nearest_order $units {*}[dict get $pin_places [$out_port getName]]]
+}
+utl::info FLW 720 "scan_stitch: $end_count units can end a chain"
+
+# Chain ends
+# Each chain ends on its unit nearest to scan_out that may end a chain. A
+# region without one, such as a patch of datapath registers, swaps one of
+# its single flops for the nearest such flop of another core region, so the
+# counts stay equal.
+set ends {}
+for {set chain 0} {$chain < 9} {incr chain} {
+  set units [lindex $chains $chain]
+  set index [scan_nearest_unit $units {*}[dict get $pin_places "scan_out\[$chain\]"] 1]
+  if {$index >= 0} {
+    lappend ends [lindex $units $index]
+    lset chains $chain [lreplace $units $index $index]
+  } else {
+    lappend ends {}
+  }
+}
+for {set chain 0} {$chain < 9} {incr chain} {
+  if {[llength [lindex $ends $chain]] > 0} {
+    continue
+  }
+  if {$chain == 8} {
+    utl::error FLW 723 "no ring_clk flop with a reset can end chain 8"
+  }
+  lassign [dict get $pin_places "scan_out\[$chain\]"] x y
+  set best_distance -1
+  for {set donor 0} {$donor < 8} {incr donor} {
+    set index 0
+    foreach unit [lindex $chains $donor] {
+      set distance [expr {abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y)}]
+      if {[lindex $unit 4] && [lindex $unit 2] == 1
+          && ($best_distance < 0 || $distance < $best_distance)} {
+        set best_distance $distance
+        set donor_chain $donor
+        set donor_index $index
+      }
+      incr index
+    }
+  }
+  if {$best_distance < 0} {
+    utl::error FLW 724 "no core_clk flop with a reset can end chain $chain"
+  }
+  set end_unit [lindex $chains $donor_chain $donor_index]
+
+  # The single flop of this region nearest the borrowed one goes back
+  lassign $end_unit x y
+  set best_distance -1
+  set index 0
+  foreach unit [lindex $chains $chain] {
+    set distance [expr {abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y)}]
+    if {[lindex $unit 2] == 1 && ($best_distance < 0 || $distance < $best_distance)} {
+      set best_distance $distance
+      set return_index $index
+    }
+    incr index
+  }
+  if {$best_distance < 0} {
+    utl::error FLW 726 "chain $chain has no single flop to trade for an end"
+  }
+  lset chains $donor_chain $donor_index [lindex $chains $chain $return_index]
+  lset chains $chain [lreplace [lindex $chains $chain] $return_index $return_index]
+  lset ends $chain $end_unit
+  utl::info FLW 725 "scan chain $chain ends on [[lindex $end_unit 3 end] getName] from region $donor_chain"
+}
+
+set ordered {}
+for {set chain 0} {$chain < 9} {incr chain} {
+  lappend ordered [scan_nearest_order [lindex $chains $chain] [lindex $ends $chain]]
 }
 
 # Tie-offs

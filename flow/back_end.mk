@@ -1,0 +1,21 @@
+# Pahrump-DEMOD back end: clock tree, routing and hand-off
+
+# Clock tree
+# flow/clock_tree.tcl builds the core_clk trunk and sets CTS_ARGS; the repair
+# after the tree runs in flow/post_cts.tcl, once the SDC is read again with
+# propagated clocks.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl
+
+# Detailed routing
+# The routed layout is extracted and repaired once more in
+# flow/post_detail_route.tcl, and the touched nets are routed again.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_detail_route.tcl
+
+# Fill
+# Plain fill only, because the kit's decap cells break M1.b beside some cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,26 @@
+# Layout picture of the final GDS for the README
+#
+# Run with: klayout -zz -rd gds=GDS -rd layers=LYP -rd out=PNG -r flow/layout_picture.py
+
+import pya
+
+view = pya.LayoutView()
+view.load_layout(gds, 0)
+view.load_layer_props(layers)
+view.max_hier()
+
+# Fill, implant and well layers hide the floorplan at this size, so only
+# metal and via layers stay visible.
+shown = ("Metal", "Via", "TopMetal", "TopVia", "prBoundary.drawing")
+iterator = view.begin_layers()
+while not iterator.at_end():
+    properties = iterator.current()
+    properties.visible = properties.name.startswith(shown)
+    view.set_layer_properties(iterator, properties)
+    iterator.next()
+
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.zoom_fit()
+view.save_image_with_options(out, 900, 566, 0, 0, 0, pya.DBox(), False)

@@ -1,0 +1,57 @@
+# Hand-off views of the final layout at one corner
+#
+# Run with: openroad -no_init -exit flow/views.tcl, with FLOW_RESULTS,
+# VIEWS_DIR and VIEW_CORNER (slow or fast) set. Only that corner's Liberty is
+# loaded, because with several corners in one session the fast model gets the
+# slow clock-to-output.
+
+set results $::env(FLOW_RESULTS)
+set views $::env(VIEWS_DIR)
+set corner $::env(VIEW_CORNER)
+set design pahrump_demod
+
+set platform /opt/orfs/flow/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set corner_libs {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+lassign [dict get $corner_libs $corner] cell_lib sram_corner
+read_liberty $platform/lib/$cell_lib.lib
+foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+  read_liberty $sram_lib/${sram}_$sram_corner.lib
+}
+read_db $results/6_final.odb
+
+# Parasitics
+# The kit's rules describe nominal wires. The slow corner takes them 12%
+# higher and the fast corner 12% lower, the spread that sign-off applies.
+set rc_factor [dict get {slow 1.12 fast 0.88} $corner]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+adjust_rc -res_factor $rc_factor -cc_factor $rc_factor -gndc_factor $rc_factor
+write_spef $views/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
+
+# Functional constraints without the driving cells
+# The model must not carry the clock port's driver into every arc, or the top
+# level reads hold from the block as better than it is. The top level applies
+# its own drivers.
+rename set_driving_cell set_driving_cell_of_sdc
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_sdc [file join [file dirname [info script]] .. constraints pahrump_demod.func.sdc]
+rename set_driving_cell {}
+rename set_driving_cell_of_sdc set_driving_cell
+
+# Timing model
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -digits 3
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+
+# The abstract does not depend on the corner, so the slow session writes it.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
