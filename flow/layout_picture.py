@@ -9,9 +9,10 @@ view.load_layout(gds, 0)
 view.load_layer_props(layers)
 view.max_hier()
 
-# Fill, implant and well layers hide the floorplan at this size, so only
-# metal and via layers stay visible.
-shown = ("Metal", "Via", "TopMetal", "TopVia", "prBoundary.drawing")
+# The supply straps on Metal5 and TopMetal1 cover the whole core at this
+# size, so only the lower signal metals, the macro outlines and the block
+# boundary stay visible.
+shown = ("Metal2.drawing", "Metal3.drawing", "prBoundary")
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current()

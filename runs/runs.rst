@@ -19,7 +19,7 @@ that decided something is beside this table.
      - DRC
      - cells
      - core area (um2)
-   * - :doc:`01 <01_first_placement>`
+   * - 01 (``01_first_placement.rst``)
      - 5d20a60
      - detailed placement
      - -0.406
@@ -29,3 +29,13 @@ that decided something is beside this table.
      - not routed
      - 43,329
      - 2,813,600
+   * - 02 (``02_first_route.rst``)
+     - 6a28c09
+     - routed, GDS
+     - -0.932 (sign-off)
+     - -3.79 (sign-off)
+     - +0.037 (sign-off, fast)
+     - 0
+     - 0 (router), 3 antenna nets
+     - 44,730
+     - 2,800,526

@@ -26,6 +26,20 @@ sdc = ["constraints/pahrump_demod.shift.sdc"]
 
 [power]
 workload = "test=workload"
+# Feed points where an assumed chip TopMetal2 grid, horizontal straps every
+# 300 um from y = 150 um, crosses the block's TopMetal1 supply straps
+sources.VDD = [
+  ["TopMetal1", 39.12, 150.0], ["TopMetal1", 114.72, 150.0], ["TopMetal1", 190.32, 150.0], ["TopMetal1", 265.92, 150.0], ["TopMetal1", 341.52, 150.0], ["TopMetal1", 417.12, 150.0], ["TopMetal1", 492.72, 150.0], ["TopMetal1", 568.32, 150.0], ["TopMetal1", 643.92, 150.0], ["TopMetal1", 719.52, 150.0], ["TopMetal1", 795.12, 150.0], ["TopMetal1", 870.72, 150.0], ["TopMetal1", 946.32, 150.0], ["TopMetal1", 1021.92, 150.0], ["TopMetal1", 1097.52, 150.0], ["TopMetal1", 1173.12, 150.0], ["TopMetal1", 1248.72, 150.0], ["TopMetal1", 1324.32, 150.0], ["TopMetal1", 1399.92, 150.0], ["TopMetal1", 1475.52, 150.0], ["TopMetal1", 1551.12, 150.0], ["TopMetal1", 1626.72, 150.0], ["TopMetal1", 1702.32, 150.0], ["TopMetal1", 1777.92, 150.0], ["TopMetal1", 1853.52, 150.0], ["TopMetal1", 1929.12, 150.0], ["TopMetal1", 2004.72, 150.0], ["TopMetal1", 2080.32, 150.0],
+  ["TopMetal1", 39.12, 450.0], ["TopMetal1", 114.72, 450.0], ["TopMetal1", 190.32, 450.0], ["TopMetal1", 265.92, 450.0], ["TopMetal1", 341.52, 450.0], ["TopMetal1", 417.12, 450.0], ["TopMetal1", 492.72, 450.0], ["TopMetal1", 568.32, 450.0], ["TopMetal1", 643.92, 450.0], ["TopMetal1", 719.52, 450.0], ["TopMetal1", 795.12, 450.0], ["TopMetal1", 870.72, 450.0], ["TopMetal1", 946.32, 450.0], ["TopMetal1", 1021.92, 450.0], ["TopMetal1", 1097.52, 450.0], ["TopMetal1", 1173.12, 450.0], ["TopMetal1", 1248.72, 450.0], ["TopMetal1", 1324.32, 450.0], ["TopMetal1", 1399.92, 450.0], ["TopMetal1", 1475.52, 450.0], ["TopMetal1", 1551.12, 450.0], ["TopMetal1", 1626.72, 450.0], ["TopMetal1", 1702.32, 450.0], ["TopMetal1", 1777.92, 450.0], ["TopMetal1", 1853.52, 450.0], ["TopMetal1", 1929.12, 450.0], ["TopMetal1", 2004.72, 450.0], ["TopMetal1", 2080.32, 450.0],
+  ["TopMetal1", 39.12, 750.0], ["TopMetal1", 114.72, 750.0], ["TopMetal1", 190.32, 750.0], ["TopMetal1", 265.92, 750.0], ["TopMetal1", 341.52, 750.0], ["TopMetal1", 417.12, 750.0], ["TopMetal1", 492.72, 750.0], ["TopMetal1", 568.32, 750.0], ["TopMetal1", 643.92, 750.0], ["TopMetal1", 719.52, 750.0], ["TopMetal1", 795.12, 750.0], ["TopMetal1", 870.72, 750.0], ["TopMetal1", 946.32, 750.0], ["TopMetal1", 1021.92, 750.0], ["TopMetal1", 1097.52, 750.0], ["TopMetal1", 1173.12, 750.0], ["TopMetal1", 1248.72, 750.0], ["TopMetal1", 1324.32, 750.0], ["TopMetal1", 1399.92, 750.0], ["TopMetal1", 1475.52, 750.0], ["TopMetal1", 1551.12, 750.0], ["TopMetal1", 1626.72, 750.0], ["TopMetal1", 1702.32, 750.0], ["TopMetal1", 1777.92, 750.0], ["TopMetal1", 1853.52, 750.0], ["TopMetal1", 1929.12, 750.0], ["TopMetal1", 2004.72, 750.0], ["TopMetal1", 2080.32, 750.0],
+  ["TopMetal1", 39.12, 1050.0], ["TopMetal1", 114.72, 1050.0], ["TopMetal1", 190.32, 1050.0], ["TopMetal1", 265.92, 1050.0], ["TopMetal1", 341.52, 1050.0], ["TopMetal1", 417.12, 1050.0], ["TopMetal1", 492.72, 1050.0], ["TopMetal1", 568.32, 1050.0], ["TopMetal1", 643.92, 1050.0], ["TopMetal1", 719.52, 1050.0], ["TopMetal1", 795.12, 1050.0], ["TopMetal1", 870.72, 1050.0], ["TopMetal1", 946.32, 1050.0], ["TopMetal1", 1021.92, 1050.0], ["TopMetal1", 1097.52, 1050.0], ["TopMetal1", 1173.12, 1050.0], ["TopMetal1", 1248.72, 1050.0], ["TopMetal1", 1324.32, 1050.0], ["TopMetal1", 1399.92, 1050.0], ["TopMetal1", 1475.52, 1050.0], ["TopMetal1", 1551.12, 1050.0], ["TopMetal1", 1626.72, 1050.0], ["TopMetal1", 1702.32, 1050.0], ["TopMetal1", 1777.92, 1050.0], ["TopMetal1", 1853.52, 1050.0], ["TopMetal1", 1929.12, 1050.0], ["TopMetal1", 2004.72, 1050.0], ["TopMetal1", 2080.32, 1050.0],
+]
+sources.VSS = [
+  ["TopMetal1", 25.12, 150.0], ["TopMetal1", 100.72, 150.0], ["TopMetal1", 176.32, 150.0], ["TopMetal1", 251.92, 150.0], ["TopMetal1", 327.52, 150.0], ["TopMetal1", 403.12, 150.0], ["TopMetal1", 478.72, 150.0], ["TopMetal1", 554.32, 150.0], ["TopMetal1", 629.92, 150.0], ["TopMetal1", 705.52, 150.0], ["TopMetal1", 781.12, 150.0], ["TopMetal1", 856.72, 150.0], ["TopMetal1", 932.32, 150.0], ["TopMetal1", 1007.92, 150.0], ["TopMetal1", 1083.52, 150.0], ["TopMetal1", 1159.12, 150.0], ["TopMetal1", 1234.72, 150.0], ["TopMetal1", 1310.32, 150.0], ["TopMetal1", 1385.92, 150.0], ["TopMetal1", 1461.52, 150.0], ["TopMetal1", 1537.12, 150.0], ["TopMetal1", 1612.72, 150.0], ["TopMetal1", 1688.32, 150.0], ["TopMetal1", 1763.92, 150.0], ["TopMetal1", 1839.52, 150.0], ["TopMetal1", 1915.12, 150.0], ["TopMetal1", 1990.72, 150.0], ["TopMetal1", 2066.32, 150.0],
+  ["TopMetal1", 25.12, 450.0], ["TopMetal1", 100.72, 450.0], ["TopMetal1", 176.32, 450.0], ["TopMetal1", 251.92, 450.0], ["TopMetal1", 327.52, 450.0], ["TopMetal1", 403.12, 450.0], ["TopMetal1", 478.72, 450.0], ["TopMetal1", 554.32, 450.0], ["TopMetal1", 629.92, 450.0], ["TopMetal1", 705.52, 450.0], ["TopMetal1", 781.12, 450.0], ["TopMetal1", 856.72, 450.0], ["TopMetal1", 932.32, 450.0], ["TopMetal1", 1007.92, 450.0], ["TopMetal1", 1083.52, 450.0], ["TopMetal1", 1159.12, 450.0], ["TopMetal1", 1234.72, 450.0], ["TopMetal1", 1310.32, 450.0], ["TopMetal1", 1385.92, 450.0], ["TopMetal1", 1461.52, 450.0], ["TopMetal1", 1537.12, 450.0], ["TopMetal1", 1612.72, 450.0], ["TopMetal1", 1688.32, 450.0], ["TopMetal1", 1763.92, 450.0], ["TopMetal1", 1839.52, 450.0], ["TopMetal1", 1915.12, 450.0], ["TopMetal1", 1990.72, 450.0], ["TopMetal1", 2066.32, 450.0],
+  ["TopMetal1", 25.12, 750.0], ["TopMetal1", 100.72, 750.0], ["TopMetal1", 176.32, 750.0], ["TopMetal1", 251.92, 750.0], ["TopMetal1", 327.52, 750.0], ["TopMetal1", 403.12, 750.0], ["TopMetal1", 478.72, 750.0], ["TopMetal1", 554.32, 750.0], ["TopMetal1", 629.92, 750.0], ["TopMetal1", 705.52, 750.0], ["TopMetal1", 781.12, 750.0], ["TopMetal1", 856.72, 750.0], ["TopMetal1", 932.32, 750.0], ["TopMetal1", 1007.92, 750.0], ["TopMetal1", 1083.52, 750.0], ["TopMetal1", 1159.12, 750.0], ["TopMetal1", 1234.72, 750.0], ["TopMetal1", 1310.32, 750.0], ["TopMetal1", 1385.92, 750.0], ["TopMetal1", 1461.52, 750.0], ["TopMetal1", 1537.12, 750.0], ["TopMetal1", 1612.72, 750.0], ["TopMetal1", 1688.32, 750.0], ["TopMetal1", 1763.92, 750.0], ["TopMetal1", 1839.52, 750.0], ["TopMetal1", 1915.12, 750.0], ["TopMetal1", 1990.72, 750.0], ["TopMetal1", 2066.32, 750.0],
+  ["TopMetal1", 25.12, 1050.0], ["TopMetal1", 100.72, 1050.0], ["TopMetal1", 176.32, 1050.0], ["TopMetal1", 251.92, 1050.0], ["TopMetal1", 327.52, 1050.0], ["TopMetal1", 403.12, 1050.0], ["TopMetal1", 478.72, 1050.0], ["TopMetal1", 554.32, 1050.0], ["TopMetal1", 629.92, 1050.0], ["TopMetal1", 705.52, 1050.0], ["TopMetal1", 781.12, 1050.0], ["TopMetal1", 856.72, 1050.0], ["TopMetal1", 932.32, 1050.0], ["TopMetal1", 1007.92, 1050.0], ["TopMetal1", 1083.52, 1050.0], ["TopMetal1", 1159.12, 1050.0], ["TopMetal1", 1234.72, 1050.0], ["TopMetal1", 1310.32, 1050.0], ["TopMetal1", 1385.92, 1050.0], ["TopMetal1", 1461.52, 1050.0], ["TopMetal1", 1537.12, 1050.0], ["TopMetal1", 1612.72, 1050.0], ["TopMetal1", 1688.32, 1050.0], ["TopMetal1", 1763.92, 1050.0], ["TopMetal1", 1839.52, 1050.0], ["TopMetal1", 1915.12, 1050.0], ["TopMetal1", 1990.72, 1050.0], ["TopMetal1", 2066.32, 1050.0],
+]
 
 # Scan flops and chains come from the flow
 [[inserted]]
