@@ -81,6 +81,30 @@ finish: route
 	$(call run_stage,finish,$(STAMPS)/detail_route,$(FINISH_INPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(FLOW_RESULTS)/6_final.gds)
 	$(call stage_figures,6_final)
 
+# Timing and antenna ECO on the final layout
+# The results go to a flow variant of their own, eco, and its GDS is streamed
+# by the flow from the DEF there. The synthesized netlist is linked from base.
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pahrump_demod/eco
+ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/pahrump_demod/eco
+ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/pahrump_demod/eco
+ECO_INPUTS = flow/eco.tcl flow/extract_corners.tcl flow/fastroute.tcl constraints/pahrump_demod.sdc
+
+.PHONY: eco
+eco: finish
+	@mkdir -p $(STAMPS) $(ECO_LOGS) $(FLOW_WORK)/runs
+	@digest=$$(cat $(STAMPS)/finish | sha256sum; sha256sum $(ECO_INPUTS) | sha256sum); \
+	if [ "$$digest" == "$$(cat $(STAMPS)/eco 2>/dev/null)" ] && [ -f $(ECO_RESULTS)/6_final.gds ]; then \
+	  echo "eco: inputs unchanged, kept"; \
+	else \
+	  rm -f $(STAMPS)/eco $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_1_merged.gds; \
+	  FLOW_RESULTS=$(FLOW_RESULTS) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) FLOW_WORK=$(FLOW_WORK) \
+	    openroad -no_init -threads 8 -exit flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }; \
+	  $(ORFS) FLOW_VARIANT=eco do-gds; \
+	  echo "$$digest" > $(STAMPS)/eco; \
+	fi
+	@cat $(FLOW_WORK)/runs/eco.txt
+
 # Hand-off views
 # Each corner's timing model is written in a session of its own.
 VIEWS := $(CURDIR)/build/views
@@ -109,6 +133,8 @@ layout-picture: finish
 	  -rd out=doc/layout.png -r flow/layout_picture.py
 
 # Checks
+include checks/checks.mk
+
 .PHONY: check-constraints check-floorplan
 check-constraints: gp
 	status=0; \
