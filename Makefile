@@ -109,13 +109,13 @@ eco: finish
 # Each corner's timing model is written in a session of its own.
 VIEWS := $(CURDIR)/build/views
 .PHONY: views
-views: finish
+views: eco
 	@mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/pahrump_demod.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/pahrump_demod.v
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/pahrump_demod.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/pahrump_demod.v
 	cp constraints/pahrump_demod.sdc constraints/pahrump_demod.func.sdc constraints/pahrump_demod.shift.sdc $(VIEWS)/
 	for corner in slow fast; do \
-	  FLOW_RESULTS=$(FLOW_RESULTS) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner \
+	  FLOW_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner \
 	    openroad -no_init -threads 4 -exit flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
 	done
@@ -152,6 +152,18 @@ check-floorplan: gp
 timing-place: place
 	FLOW_RESULTS=$(FLOW_RESULTS) REPORT_STAGE=3_place \
 	  openroad -no_init -threads 4 -exit flow/report_timing.tcl | tee $(FLOW_WORK)/timing_place.txt
+
+# Sign-off
+# Every stage from the committed files, the views, the sign-off command and
+# the project's own checks, all on the ECO's result. Every step runs, so that
+# one miss does not hide the next.
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) views || status=1; \
+	signoff run signoff/pahrump_demod.toml --out build/signoff/pahrump_demod || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # Generated test cases
 # The committed cases must be what the generator and the model give now.

@@ -1,7 +1,7 @@
 # Share of flip-flops clocked through a clock gate
 # usage: openroad -exit -no_init checks/gated_flops.tcl  (DB = database, LIMIT = least share in percent)
 
-set db_file build/flow/results/ihp-sg13g2/pahrump_demod/base/6_final.odb
+set db_file build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.odb
 if {[info exists ::env(DB)]} {
   set db_file $::env(DB)
 }

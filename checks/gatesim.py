@@ -56,7 +56,10 @@ def netlist_from(source, work):
         return source
     script = work / "write_netlist.tcl"
     target = work / f"{source.stem}.v"
-    script.write_text(f"read_db {{{source}}}\nwrite_verilog {{{target}}}\n")
+    # Fill cells have no pins, and the 290,000 of a routed block made the
+    # simulation's build time out, so they stay out of the netlist.
+    script.write_text(f"read_db {{{source}}}\n"
+                      f"write_verilog -remove_cells {{sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8}} {{{target}}}\n")
     run(["openroad", "-no_init", "-exit", str(script)], work)
     return target
 

@@ -2,11 +2,11 @@ include = "signoff/pahrump_demod.limits.toml"
 design = "design.json"
 
 [vars]
-results = "build/flow/results/ihp-sg13g2/pahrump_demod/base"
+results = "build/flow/results/ihp-sg13g2/pahrump_demod/eco"
 final = "6_final"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "build/flow/results/ihp-sg13g2/pahrump_demod/base/1_2_yosys.v"
 odb = "$results/$final.odb"
 gds = "$results/$final.gds"
 
