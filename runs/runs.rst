@@ -39,3 +39,13 @@ that decided something is beside this table.
      - 0 (router), 3 antenna nets
      - 44,730
      - 2,800,526
+   * - 03 (``03_eco.rst``)
+     - 8390496
+     - ECO on routed, GDS
+     - -0.082 (sign-off)
+     - -0.196 (sign-off)
+     - +0.036 (sign-off, fast)
+     - 0
+     - 0 (router), 0 antenna nets
+     - 44,809
+     - 2,800,526

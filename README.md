@@ -12,36 +12,40 @@ Eight single-port SRAMs hold the per-bin state.
 
 ![Layout of run 02: eight SRAMs in four rows around the center band, Metal2 and Metal3 shown](doc/layout.png)
 
-**The block is not signed off.** It is routed to GDS with no router DRC and
-passes LVS, but setup misses by 0.93 ns at the slow corner on 18 endpoints,
-and the antenna, clock-slew and electrical checks fail. Every miss stands in
-`signoff/pending` with its figure. The RTL is frozen at the commit that
-carries this README's run 02 figures.
+**The block is not signed off.** It is routed to GDS, KLayout DRC and LVS
+pass on run 02's GDS, and the ECO of run 03 brought setup at the slow corner
+to -0.082 ns on 4 endpoints. Setup, the clock-pin slew of five ring
+registers and the slew, capacitance and fanout checks are still open. Every
+miss stands in `signoff/pending` with its figure.
+
+The RTL is frozen at commit `6a4b6f8`. The die outline that the 54%
+starting utilization gave is 2139.84 x 1345.68 um (2,879,500 um2), with a
+core of 2116.80 x 1323.00 um.
 
 ## Targets and results
 
-Figures from sign-off on the routed database of run 02 (commit `6a28c09`
-for the layout; `signoff run` on that database) unless marked otherwise.
+Figures from the sign-off command on run 03's database (`make eco`, commit
+`8390496`), unless marked. Runs are described in `runs/`.
 
 | target | limit | measured | state |
 |---|---|---|---|
 | throughput at K = 1, 2,048 bins | 1 bin per cycle | 1.0 (bench `test=workload`) | met |
 | latency, every bin and K | at most 23 cycles, identical | 22, spread 0 (bench) | met |
-| core_clk setup, slow corner, 5% OCV | slack >= 0 | -0.932 ns, 18 of 9,207 endpoints | open |
-| hold, fast corner | slack >= 0 | +0.037 ns | met |
-| scan shift at 25 MHz | slack >= 0 | setup +11.95 ns, hold +0.037 ns | met |
-| ring_clk 25 MHz | slack >= 0 | met in both modes | met |
-| placed cells | about 32,000 | 44,730 | open |
+| core_clk setup, slow corner, 5% OCV | slack >= 0 | -0.082 ns, 4 of 9,207 endpoints | open |
+| hold, fast corner | slack >= 0 | +0.036 ns | met |
+| scan shift at 25 MHz, both clocks | slack >= 0 | setup +11.95 ns, hold +0.036 ns | met |
+| placed cells | about 32,000 | 44,809 | open |
 | starting utilization, aspect | 54%, 1.6:1 | 54.0%, core 2116.80 x 1323.00 um | met |
-| flops behind clock gates | at least 90% | see `make check-gating` (94.8% placed) | met |
-| idle power / full load | at most 15% | 4.3% (placed, estimated RC) | met, routed run pending |
-| K = 4 power / full load | at most 55% | 41.3% (placed, estimated RC) | met, routed run pending |
-| full-load standard-cell power | | 51.9 mW incl. 6.0 mW of SRAMs (typical corner) | |
+| flops behind clock gates | at least 90% | 94.8% (`make check-gating`, run 02) | met |
+| idle power / full load | at most 15% | 11.9% (`make check-power`, run 02 routed, SPEF) | met |
+| K = 4 power / full load | at most 55% | 45.7% (same run) | met |
+| full-load standard-cell power | | 59.1 mW from the bench (typical); sign-off's workload 51.9 mW with the SRAMs | |
 | static IR drop per rail | at most 3% | 0.08% (1.0 mV), fed at an assumed chip grid | met |
+| clock-pin slew at typical | at most 150 ps | 215 ps on 5 ring registers | open |
+| slew, capacitance, fanout | Liberty and kit limits | 126 slew, 21 capacitance, 21 fanout misses | open |
 | signal layers | Metal1 to TopMetal1 | nothing on TopMetal2 | met |
-| router DRC, LVS | clean | 0 markers, LVS passes | met |
-| KLayout DRC | clean | see `signoff/pending` | |
-| antenna | clean | 3 nets over the ratio | open |
+| router DRC, antenna | clean | 0, 0 | met |
+| KLayout DRC, LVS | clean | pass (run 02's GDS) | met on run 02 |
 
 ## Tools
 
@@ -61,8 +65,9 @@ on the placed database and the floorplan check.
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `gp`, `place`, `cts`, `route`, `finish` | the flow up to that stage, in `build/flow` |
+| `make eco` | the timing and antenna ECO round on the routed database |
 | `make views` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC in `build/views` |
-| `make signoff` | every stage, the views, the sign-off command and the project's own checks |
+| `make signoff` | every stage, the ECO, the views, the sign-off command and the project's own checks |
 | `make checks` | power ratios, four-state reset, TopMetal2, gated flops, scan shift |
 | `make ci` | the continuous-integration checks above |
 
