@@ -10,7 +10,7 @@ import xml.etree.ElementTree as ElementTree
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-RESULTS = ROOT / "build/flow/results/ihp-sg13g2/pahrump_demod/base"
+RESULTS = ROOT / "build/flow/results/ihp-sg13g2/pahrump_demod/eco"
 
 # TM2.bR: a line wider than 5 um keeps 5 um to its neighbour where they run
 # side by side for more than 50 um

@@ -71,7 +71,9 @@ def read_settings(path):
         for line in handle:
             included = re.match(r"\s*-?include\s+(\S+)", line)
             if included:
-                values.update(read_settings(included.group(1)))
+                # config.mk names its neighbours through PROJECT_DIR, the checkout
+                target = included.group(1).replace("$(PROJECT_DIR)/", "")
+                values.update(read_settings(target))
                 continue
             found = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
             if found:

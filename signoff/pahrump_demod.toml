@@ -97,4 +97,25 @@ name = "floorplan_routes_on_topmetal2"
 patch = "tests/faults/floorplan_top_layer.patch"
 command = "openroad -python -no_init -exit flow/check_floorplan.py"
 says = "FLOORPLAN CHECK FAIL"
-needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/base/3_3_place_gp.odb"]
+needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/base/2_floorplan.odb", "build/flow/results/ihp-sg13g2/pahrump_demod/base/3_3_place_gp.odb"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/scan/scan_shift.py build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.v --cut-link 3 --write build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.v"
+command = "python3 tests/scan/scan_shift.py build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.v"
+says = "scan shift: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.v", "build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.odb"]
+
+[[fault]]
+name = "flops_ungated"
+build = "DB=build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.odb OUT=build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.odb openroad -no_init -exit checks/ungate_flops.tcl"
+command = "DB=build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.odb openroad -no_init -exit checks/gated_flops.tcl"
+says = "gated flops: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.odb"]
+
+[[fault]]
+name = "topmetal2_straps"
+build = "/opt/eda/bin/python3 checks/topmetal2.py build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.gds --write-fault build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.gds"
+command = "/opt/eda/bin/python3 checks/topmetal2.py build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.gds"
+says = "TM2.bR"
+needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.gds"]
