@@ -26,9 +26,10 @@ SDC          constraints of the functional mode (``func``) and of scan shift
              (``shift``)
 ===========  ==================================================================
 
-The README states whether the run that made the views passed sign-off, and
-gives the power figures for idle, K = 4 and full load from the routed
-netlist once that run exists.
+``make views`` writes them to ``build/views``, each Liberty view in an
+OpenROAD session with only its own corner loaded. The README states whether
+the run that made the views passed sign-off, and gives the power figures
+for idle, K = 4 and full load from the routed netlist.
 
 Placement and pins
 ------------------
@@ -130,8 +131,15 @@ block pins and the block's own drop from its pins to the cells add. The
 block's sign-off measures its own share, fed at the crossings of an
 assumed chip TopMetal2 grid. The chip must keep its drop to the block pins
 within what that figure leaves of the 3%, and must cross the straps at
-least as densely as the assumed grid. The block's figure and the grid it
-assumed are recorded in ``runs/`` once the routed run has produced them.
+least as densely as the assumed grid.
+
+The assumed grid has horizontal TopMetal2 straps every 300 um, at
+y = 150, 450, 750 and 1,050 um from the block's origin, each joined to
+every TopMetal1 strap it crosses: 112 feed points on each rail. VDD straps
+sit at x = 39.12 + 75.6 k um and VSS straps at x = 25.12 + 75.6 k um.
+Fed this way, the block's own static drop on the full-load workload is
+1.0 mV (0.08% of 1.2 V) on the worse rail (sign-off on run 03), which
+leaves almost all of the 3% to the chip.
 
 Scan
 ----
