@@ -117,5 +117,5 @@ needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.odb"]
 name = "topmetal2_straps"
 build = "/opt/eda/bin/python3 checks/topmetal2.py build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.gds --write-fault build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.gds"
 command = "/opt/eda/bin/python3 checks/topmetal2.py build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.gds"
-says = "TM2.bR"
+says = "places under 5.0 um"
 needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.gds"]

@@ -36,10 +36,10 @@ Figures from the sign-off command on run 03's database (`make eco`, commit
 | scan shift at 25 MHz, both clocks | slack >= 0 | setup +11.95 ns, hold +0.036 ns | met |
 | placed cells | about 32,000 | 44,809 | open |
 | starting utilization, aspect | 54%, 1.6:1 | 54.0%, core 2116.80 x 1323.00 um | met |
-| flops behind clock gates | at least 90% | 94.8% (`make check-gating`, run 02) | met |
-| idle power / full load | at most 15% | 11.9% (`make check-power`, run 02 routed, SPEF) | met |
-| K = 4 power / full load | at most 55% | 45.7% (same run) | met |
-| full-load standard-cell power | | 59.1 mW from the bench (typical); sign-off's workload 51.9 mW with the SRAMs | |
+| flops behind clock gates | at least 90% | 94.8% (`make check-gating`) | met |
+| idle power / full load | at most 15% | 11.9% (`make check-power`, routed netlist, SPEF, typical) | met |
+| K = 4 power / full load | at most 55% | 45.6% (same run) | met |
+| full-load standard-cell power | | 59.1 mW over the bench's window (typical); sign-off's whole workload 51.9 mW with the SRAMs | |
 | static IR drop per rail | at most 3% | 0.08% (1.0 mV), fed at an assumed chip grid | met |
 | clock-pin slew at typical | at most 150 ps | 215 ps on 5 ring registers | open |
 | slew, capacitance, fanout | Liberty and kit limits | 126 slew, 21 capacitance, 21 fanout misses | open |
