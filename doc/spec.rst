@@ -508,9 +508,8 @@ nearest 32,000 cells.
 A step of four taps is one ADC word of history. In a stand-alone synthesis
 of the front end (yosys and ABC against the slow Liberty) 12 taps take 4,627
 cells and 16 taps 6,570, so the step saves about 30% of the front end, or
-about 2,200 of the flow's 7,506 cells. The next placement is then expected
-near 41,000 cells, still above the target, because 12 is the smallest count
-accepted. The filter keeps its three stages at every T, so latency and
+about 2,200 of the flow's 7,506 cells. The placement stayed above the
+target, because 12 is the smallest count accepted and other units grew. The filter keeps its three stages at every T, so latency and
 throughput do not change.
 
 Tap count and power (DR-4)
@@ -548,8 +547,26 @@ K = 4 ratio becomes
 
     (17.6 + 15 + 8 + 5) / (17.6 + 60 + 8 + 7) = 45.6 / 92.6 = 49.2%
 
-which keeps 5.8 points below the limit. This is an estimate too, until the
-first routed power run measures it.
+which keeps 5.8 points below the limit. The routed power run (run 03,
+bench activity on the routed netlist with its extracted parasitics, typical
+corner) measured:
+
+=========  ================  ==================
+workload   standard cells    share of full load
+=========  ================  ==================
+full load  59.1 mW           100%
+K = 4      27.0 mW           45.6%
+idle       7.0 mW            11.9%
+=========  ================  ==================
+
+Idle is mostly the clock tree above the gates and the ungated registers
+(5.5 mW of clock power), which the plan had at 8% of full load. It came out
+at 9.3%, and the idle ratio keeps 3.1 points of margin.
+
+The placed design has 44,809 cells (run 03), which misses the target of
+about 32,000 by 40%. The differential and offset unit is most of the miss:
+about 20,500 cells against 11,600 planned, because the kit has no full-adder
+cell and every flop carries a reset pin.
 
 Floorplan
 ---------
