@@ -45,6 +45,18 @@ between the two iterations in the RTL, is the next step.
 
 Not changed by the ECO and still open: the clock-pin slew of five ring
 registers at the typical corner, and the slew, capacitance and fanout
-misses listed in ``signoff/pending``. KLayout DRC and LVS passed on run
-02's GDS; the ECO's GDS was checked by the router's own rules and by
-``check_antennas`` in this run.
+misses listed in ``signoff/pending``. LVS passed on the ECO's GDS, and
+KLayout DRC passed on run 02's GDS (63 minutes with the extra rules); the
+ECO's GDS had been checked by the router's rules and ``check_antennas``
+when this record was written, and its KLayout DRC was still running.
+
+A second round, meant for the 21 clock buffers that drive 16 sinks, the
+ring leaf with 215 ps of slew and the signal slew and capacitance misses,
+did not complete. Buffers added to clock nets after the SPEF was read left
+the parasitics estimator inconsistent (EST-0104 in ``repair_design`` and
+again in ``insert_buffer`` after 18 of 21 splits), ``insert_buffer`` with
+load pins crashed the legalizer until ``check_placement`` ran first, and
+``sta::max_fanout_violation_count`` crashed OpenROAD. The next attempt
+should make the clock edits and their incremental route in one session with
+no parasitics estimate, and the repairs in a second session. No script of
+that round is kept.
