@@ -45,10 +45,9 @@ between the two iterations in the RTL, is the next step.
 
 Not changed by the ECO and still open: the clock-pin slew of five ring
 registers at the typical corner, and the slew, capacitance and fanout
-misses listed in ``signoff/pending``. LVS passed on the ECO's GDS, and
-KLayout DRC passed on run 02's GDS (63 minutes with the extra rules); the
-ECO's GDS had been checked by the router's rules and ``check_antennas``
-when this record was written, and its KLayout DRC was still running.
+misses listed in ``signoff/pending``. KLayout DRC (main and extra rules,
+57 minutes; density not checked) and LVS passed on the ECO's GDS, as they
+had on run 02's.
 
 A second round, meant for the 21 clock buffers that drive 16 sinks, the
 ring leaf with 215 ps of slew and the signal slew and capacitance misses,

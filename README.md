@@ -12,9 +12,9 @@ Eight single-port SRAMs hold the per-bin state.
 
 ![Layout of run 02: eight SRAMs in four rows around the center band, Metal2 and Metal3 shown](doc/layout.png)
 
-**The block is not signed off.** It is routed to GDS, LVS passes on run
-03's GDS and KLayout DRC on run 02's, and the ECO of run 03 brought setup at
-the slow corner to -0.082 ns on 4 endpoints. Setup, the clock-pin slew of five ring
+**The block is not signed off.** It is routed to GDS, KLayout DRC and LVS
+pass on run 03's GDS, and the ECO of run 03 brought setup at the slow corner
+to -0.082 ns on 4 endpoints. Setup, the clock-pin slew of five ring
 registers and the slew, capacitance and fanout checks are still open. Every
 miss stands in `signoff/pending` with its figure.
 
@@ -45,7 +45,7 @@ Figures from the sign-off command on run 03's database (`make eco`, commit
 | slew, capacitance, fanout | Liberty and kit limits | 126 slew, 21 capacitance, 21 fanout misses | open |
 | signal layers | Metal1 to TopMetal1 | nothing on TopMetal2 | met |
 | router DRC, antenna | clean | 0, 0 | met |
-| KLayout DRC | clean | pass on run 02's GDS; run 03's not finished in this session | met on run 02 |
+| KLayout DRC | clean | pass, main and extra rules (density not checked) | met |
 | LVS | clean | pass on run 03's GDS | met |
 
 ## Tools
