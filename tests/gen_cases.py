@@ -768,20 +768,28 @@ def run_range() -> Run:
         run.send_pulse(tie_words(cfg.gate_delay + cfg.bins, rng))
 
     # d at its positive clip in I (bin 2) and in Q (bin 5): p = (4096, +-2)
-    # from the first two pulses, then v = (4094, 4000) and (4000, 4094) make
-    # the normalized product round up to 2^15
+    # from the seeding pulse, then v = (4094, 4000) and (4000, 4094) make the
+    # normalized product round up to 2^15. The priming pulse is 45 degrees off
+    # the seeding one, so e is seeded near (23000, +-23000). With e on an axis,
+    # one half of the rotation would weigh the clipped component by zero and a
+    # wrong clip there would go unseen.
     cfg = config(gate_delay=3, bins=6, k_log2=0, bin_gain=0, offset_gain=4, restart=True)
     run.configure(cfg)
-    first_words = [(8191, -4, -8191, 4), (8191, 4, -8191, -4)]
+    priming_words = [(5792, 5792, -5792, -5792), (5792, -5792, -5792, 5792)]
+    seeding_words = [(8191, -4, -8191, 4), (8191, 4, -8191, -4)]
     later_words = [(2047, -2000, -2047, 2000), (2000, -2047, -2000, 2047)]
     for pulse in range(4):
-        pair = first_words if pulse < 2 else later_words
+        pair = (priming_words, seeding_words, later_words, later_words)[pulse]
         run.send_pulse([pair[0]] * 6 + [pair[1]] * 3)
         run.settle()
         if pulse == 2:
-            d = [t.d for t in run.model.trace]
-            if d[2][0] != 32767 or d[5][1] != 32767:
-                raise RuntimeError(f"range: d did not reach the clip: {d}")
+            trace = run.model.trace
+            clipped = [dm.rnd(trace[b].product[c] << trace[b].n, 15) for b, c in ((2, 0), (5, 1))]
+            if clipped != [32768, 32768]:
+                raise RuntimeError(f"range: d did not reach the clip: {clipped}")
+            offsets = trace[2].e_old + trace[5].e_old
+            if min(abs(x) for x in offsets) < 1 << 14:
+                raise RuntimeError(f"range: offset at the clip seeded near an axis: {offsets}")
 
     # CORDIC edge phasors, each on the last bin of a group of three so that
     # its filter window holds one word
