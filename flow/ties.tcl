@@ -26,9 +26,17 @@ foreach inst [$block getInsts] {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      # A macro pin by its own place on the macro's edge, a cell by its center
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          utl::error FLW 932 "No shape for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      } else {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
       set row [expr {$y / $band}]
       lappend loads [list $row [expr {$row % 2 ? -$x : $x}] $x $y $iterm]
     }
