@@ -69,14 +69,13 @@ foreach inst [$block getInsts] {
   utl::info FLW 954 "[$inst getName]/A_CLK joins [$net getName] beside [$gate getName] ($loads loads)"
 }
 
-# Long leaf wires
-# Below about 200 sinks the builder does not cluster, so a gate whose sinks
-# are spread over the die (the ring's shift register, the control
-# configuration) gets leaves of 1,000 um and more, with 0.45 ns of slew at the
-# slow corner. Leaves over 500 um get a buffer. The few extra buffers shift
-# those registers by less than the repair below takes up.
+# Root wires and long leaves
+# repair_clock_nets buffers the wire from each clock source to its tree's
+# root buffer where it is over 500 um. Leaves and root buffers that break the
+# fanout limit or reach far-off registers are split in clock_leaves.tcl.
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 500
+source [file join [file dirname [info script]] clock_leaves.tcl]
 
 # Constraints with the tree
 # The SDC file is re-read, so that the clocks are propagated and the port
