@@ -54,7 +54,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/post_detail_place.tcl
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired to 0.1 ns of margin, and slew and capacitance to 30% and
+# 25% under their limits: extraction gives long nets a tenth more wire
+# capacitance than the estimates at the median and up to 2.5 times more in the
+# worst tenth (runs/04_closure.rst).
+export SETUP_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 25
 export HOLD_SLACK_MARGIN = 0.05
 
 # Sign-off constraints, re-read once the clock tree is built
