@@ -61,7 +61,7 @@ gp: floorplan
 place: gp
 	$(call run_stage,place,$(STAMPS)/gp,$(PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(FLOW_RESULTS)/3_place.odb)
 
-CTS_INPUTS = flow/back_end.mk flow/clock_tree.tcl flow/post_cts.tcl
+CTS_INPUTS = flow/back_end.mk flow/clock_tree.tcl flow/post_cts.tcl flow/clock_leaves.tcl
 ROUTE_INPUTS = flow/pre_global_route.tcl
 DETAIL_ROUTE_INPUTS = flow/post_detail_route.tcl flow/extract_corners.tcl
 FINISH_INPUTS = $(wildcard flow/final_report.tcl)
@@ -82,8 +82,9 @@ finish: route
 	$(call stage_figures,6_final)
 
 # Timing and antenna ECO on the final layout
-# The results go to a flow variant of their own, eco, and its GDS is streamed
-# by the flow from the DEF there. The synthesized netlist is linked from base.
+# Two repair rounds, each in a session of its own. The results go to a flow
+# variant of their own, eco, and its GDS is streamed by the flow from the DEF
+# there. The synthesized netlist is linked from base.
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pahrump_demod/eco
 ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/pahrump_demod/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/pahrump_demod/eco
@@ -97,9 +98,11 @@ eco: finish
 	  echo "eco: inputs unchanged, kept"; \
 	else \
 	  rm -f $(STAMPS)/eco $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_1_merged.gds; \
-	  FLOW_RESULTS=$(FLOW_RESULTS) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) FLOW_WORK=$(FLOW_WORK) \
-	    openroad -no_init -threads 8 -exit flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
-	    || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }; \
+	  for round in 1 2; do \
+	    ECO_ROUND=$$round FLOW_RESULTS=$(FLOW_RESULTS) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
+	      FLOW_WORK=$(FLOW_WORK) openroad -no_init -threads 8 -exit flow/eco.tcl > $(ECO_LOGS)/eco$$round.log 2>&1 \
+	      || { tail -20 $(ECO_LOGS)/eco$$round.log; exit 1; }; \
+	  done; \
 	  $(ORFS) FLOW_VARIANT=eco do-gds; \
 	  echo "$$digest" > $(STAMPS)/eco; \
 	fi
@@ -156,13 +159,16 @@ timing-place: place
 # Sign-off
 # Every stage from the committed files, the views, the sign-off command and
 # the project's own checks, all on the ECO's result. Every step runs, so that
-# one miss does not hide the next.
+# one miss does not hide the next. SIGNOFF_FLAGS=--record writes the run's
+# figures into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) views || status=1; \
-	signoff run signoff/pahrump_demod.toml --out build/signoff/pahrump_demod || status=1; \
+	signoff run signoff/pahrump_demod.toml --out build/signoff/pahrump_demod $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) check-floorplan || status=1; \
 	exit $$status
 
 # Generated test cases

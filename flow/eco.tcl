@@ -25,7 +25,17 @@ foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
   read_liberty -corner slow $sram_lib/${sram}_slow_1p08V_125C.lib
   read_liberty -corner fast $sram_lib/${sram}_fast_1p32V_m55C.lib
 }
-read_db $results/6_final.odb
+# One round a session. A second round in the same session ended with a
+# segmentation fault in global_route -end_incremental after the first round's
+# detailed_route, so the Makefile starts round 2 in a new session
+# (ECO_ROUND=2), on eco_round1.odb.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  set round_db $results/6_final.odb
+} else {
+  set round_db $eco/eco_round[expr {$round - 1}].odb
+}
+read_db $round_db
 source $platform/setRC.tcl
 source $flow_dir/fastroute.tcl
 set block [ord::get_db_block]
@@ -64,12 +74,8 @@ set route_args [list -output_drc $reports/eco_drc.rpt -or_seed 42 -droute_end_it
   -drc_report_iter_step 5]
 set added 0
 set resized {}
-set round_db $results/6_final.odb
 
-# One round a session. A second round in the same session ended with a
-# segmentation fault in global_route -end_incremental after the first round's
-# detailed_route, so a further round starts a new session on eco_round1.odb.
-for {set round 1} {$round <= 1} {incr round} {
+foreach round [list $round] {
   set prefix $eco/eco_round$round
   read_extracted $round_db $prefix
 
@@ -80,6 +86,7 @@ for {set round 1} {$round <= 1} {incr round} {
   utl::info FLW 971 [format "ECO round %d, before: setup %.3f (slow), hold %.3f (fast) %.3f (slow),\
     %d antenna nets" $round $setup_slow $hold_fast $hold_slow $antenna_nets]
   if {$setup_slow >= 0 && min($hold_fast, $hold_slow) >= 0 && $antenna_nets == 0} {
+    file copy -force $round_db $eco/eco_round$round.odb
     break
   }
 
@@ -96,8 +103,16 @@ for {set round 1} {$round <= 1} {incr round} {
   estimate_parasitics -global_routing
   read_spef -corner slow ${prefix}_slow.spef
   read_spef -corner fast ${prefix}_fast.spef
-  repair_timing -setup -setup_margin 0.05 -sequence unbuffer,sizeup,swap,buffer,clone \
-    -max_buffer_percent 2 -verbose
+  # Round 1 may buffer and clone. Later rounds only size and swap pins, so
+  # that every net keeps its extracted parasitics: new nets are estimated from
+  # the global route, which reads their delay up to 0.15 ns worse than
+  # extraction, and a buffering round then chases its own estimate.
+  if {$round == 1} {
+    set moves unbuffer,sizeup,swap,buffer,clone
+  } else {
+    set moves sizeup,swap
+  }
+  repair_timing -setup -setup_margin 0.05 -sequence $moves -max_buffer_percent 2 -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
 
   # Legalise only the new and resized cells
