@@ -38,9 +38,15 @@ check-scan:
 	python3 tests/scan/scan_shift.py $(CHECK_NETLIST)
 
 # Fault inputs, built in build/checks/faults
-.PHONY: fault-ungated-db fault-topmetal2-gds
+.PHONY: fault-ungated-db fault-topmetal2-gds fault-open-gates-netlist fault-unreset-netlist
 fault-ungated-db:
 	DB=$(CHECK_DB) OUT=build/checks/faults/ungated.odb openroad -no_init -exit checks/ungate_flops.tcl
 
 fault-topmetal2-gds:
 	$(CHECK_PYTHON) checks/topmetal2.py $(CHECK_GDS) --write-fault build/checks/faults/topmetal2.gds
+
+fault-open-gates-netlist:
+	python3 checks/power_ratios.py --netlist $(CHECK_NETLIST) --open-gates --work build/checks/faults/power --write build/checks/faults/open_gates.v
+
+fault-unreset-netlist:
+	python3 checks/reset_x.py --netlist $(CHECK_NETLIST) --unreset m_axis_tvalid --work build/checks/faults/reset --write build/checks/faults/unreset.v

@@ -21,7 +21,7 @@ ANNOTATED_MIN = 95.0
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
 
 
-def open_gates(netlist, work):
+def open_gates(netlist, target):
     """Netlist copy with the enable of every clock gate tied high."""
     text = netlist.read_text()
     count = 0
@@ -32,7 +32,8 @@ def open_gates(netlist, work):
         return re.sub(r"\.GATE\s*\((\\\S+\s|[^()]*?)\)", ".GATE(1'b1)", match.group(0), count=1)
 
     text = re.sub(r"^\s*sg13g2_s?lgcp_\d+\s.*?;", tie, text, flags=re.M | re.S)
-    target = work / "open_gates.v"
+    if count == 0:
+        raise CheckError(f"no clock gates in {netlist.name}")
     target.write_text(text)
     print(f"fault: enable of {count} clock gates tied high in {target}")
     return target
@@ -172,7 +173,11 @@ def main():
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/power")
     parser.add_argument("--open-gates", action="store_true",
                         help="simulate with every clock gate held open; the check must then fail")
+    parser.add_argument("--write", type=Path, metavar="NETLIST",
+                        help="with --open-gates, write the netlist with the gates held open there and stop")
     args = parser.parse_args()
+    if args.write and not args.open_gates:
+        parser.error("--write needs --open-gates")
 
     work = args.work.resolve()
     if work.exists():
@@ -183,6 +188,9 @@ def main():
         for tool in ("verilator", "yosys", "openroad"):
             if shutil.which(tool) is None:
                 raise CheckError(f"{tool} is not installed")
+        if args.write:
+            open_gates(netlist_from(args.netlist or args.db, work), args.write)
+            return 0
         if not args.db.is_file():
             raise CheckError(f"{args.db} not found")
         # A copy, so that a flow run in the meantime cannot split the netlist from the database
@@ -195,7 +203,7 @@ def main():
                 raise CheckError(f"{spef} not found")
         netlist = netlist_from(args.netlist or database, work)
         models = cell_models(netlist, work)
-        simulated = open_gates(netlist, work) if args.open_gates else netlist
+        simulated = open_gates(netlist, work / "open_gates.v") if args.open_gates else netlist
         bench = build_bench(simulated, work, models)
 
         with ThreadPoolExecutor(max_workers=3) as pool:

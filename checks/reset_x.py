@@ -58,7 +58,7 @@ def output_drivers(netlist):
     return drivers
 
 
-def unreset_output(netlist, work, port):
+def unreset_output(netlist, target, port):
     """Netlist copy in which the register behind a port has no reset and reloads itself."""
     text = netlist.read_text()
     instance = register_behind(text, port)
@@ -69,7 +69,6 @@ def unreset_output(netlist, work, port):
     statement = text[start:end]
     for pin, net in (("RESET_B", "1'b1"), ("D", output), ("SCD", output)):
         statement = re.sub(r"\." + pin + r"\s*\((\\\S+\s|[^()]*?)\)", lambda _: f".{pin}({net} )", statement, count=1)
-    target = work / "unreset.v"
     target.write_text(text[:start] + statement + text[end:])
     print(f"fault: {name} drives {port} with no reset, holding its own value")
     return target
@@ -115,7 +114,11 @@ def main():
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/reset")
     parser.add_argument("--unreset", metavar="PORT",
                         help="take the reset off the register behind PORT in the netlist; the check must then fail")
+    parser.add_argument("--write", type=Path, metavar="NETLIST",
+                        help="with --unreset, write the netlist without that reset there and stop")
     args = parser.parse_args()
+    if args.write and not args.unreset:
+        parser.error("--write needs --unreset")
 
     work = args.work.resolve()
     if work.exists():
@@ -126,6 +129,9 @@ def main():
         for tool in ("iverilog", "vvp", "yosys"):
             if shutil.which(tool) is None:
                 raise CheckError(f"{tool} is not installed")
+        if args.write:
+            unreset_output(netlist_from(args.netlist, work), args.write, args.unreset)
+            return 0
         print("both resets low for 160 ns from power-up with both clocks running, inputs idle, scan_mode low")
         if not args.skip_rtl:
             design = json.loads((ROOT / "design.json").read_text())
@@ -135,7 +141,7 @@ def main():
         netlist = netlist_from(args.netlist, work)
         models = cell_models(netlist, work)
         if args.unreset:
-            netlist = unreset_output(netlist, work, args.unreset)
+            netlist = unreset_output(netlist, work / "unreset.v", args.unreset)
         output = simulate("netlist", models + sram_models() + [netlist], work)
         failures += judge(f"netlist {netlist.name}", output, output_drivers(netlist))
     except CheckError as error:

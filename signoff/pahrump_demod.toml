@@ -119,3 +119,17 @@ build = "/opt/eda/bin/python3 checks/topmetal2.py build/flow/results/ihp-sg13g2/
 command = "/opt/eda/bin/python3 checks/topmetal2.py build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.gds"
 says = "places under 5.0 um"
 needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.gds"]
+
+[[fault]]
+name = "clock_gates_open"
+build = "python3 checks/power_ratios.py --netlist build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.v --open-gates --write build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.v"
+command = "python3 checks/power_ratios.py --db build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.odb --netlist build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.v --spef build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.spef"
+says = "idle power is"
+needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.v", "build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.odb", "build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.spef"]
+
+[[fault]]
+name = "tvalid_unreset"
+build = "python3 checks/reset_x.py --netlist build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.v --unreset m_axis_tvalid --write build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.v"
+command = "python3 checks/reset_x.py --netlist build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.v"
+says = "m_axis_tvalid unknown in"
+needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.v"]
