@@ -131,8 +131,8 @@ check-layout: finish
 	  openroad -no_init -threads 4 -exit flow/check_route.tcl
 	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds -r flow/check_layout.py
 
-layout-picture: finish
-	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds -rd layers=$(ORFS_FLOW)/platforms/ihp-sg13g2/sg13g2.lyp \
+layout-picture: eco
+	klayout -zz -rd gds=$(ECO_RESULTS)/6_final.gds -rd layers=$(ORFS_FLOW)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  -rd out=doc/layout.png -r flow/layout_picture.py
 
 # Checks
