@@ -155,7 +155,7 @@ foreach round [list $round] {
     }
   }
   utl::info FLW 972 "ECO round $round: [dict size $touched] nets routed again"
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   detailed_route {*}$route_args
 
   # Antennas

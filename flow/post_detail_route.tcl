@@ -61,7 +61,7 @@ foreach net [dict keys $touched] {
   }
 }
 utl::info FLW 961 "Repair on extracted parasitics: [dict size $touched] nets routed again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 detailed_route {*}$::all_args
 if {[repair_antennas]} {
   detailed_route {*}$::all_args
