@@ -12,8 +12,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl
 
 # Detailed routing
-# The routed layout is extracted and repaired once more in
-# flow/post_detail_route.tcl, and the touched nets are routed again.
+# flow/post_detail_route.tcl reports the extracted timing of the first
+# detailed route. The repair on the routed layout is make eco's.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_detail_route.tcl
 
 # Fill
