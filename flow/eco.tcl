@@ -103,11 +103,12 @@ foreach round [list $round] {
   estimate_parasitics -global_routing
   read_spef -corner slow ${prefix}_slow.spef
   read_spef -corner fast ${prefix}_fast.spef
-  # Round 1 may buffer and clone. Later rounds only size and swap pins, so
-  # that every net keeps its extracted parasitics: new nets are estimated from
-  # the global route, which reads their delay up to 0.15 ns worse than
-  # extraction, and a buffering round then chases its own estimate.
-  if {$round == 1} {
+  # A round may buffer and clone only where setup misses by more than
+  # 0.15 ns. New nets are estimated from the global route, which reads their
+  # delay up to 0.15 ns worse than extraction, so a buffering round on a
+  # smaller miss chases its own estimate (run 03: -0.075 ns went to -0.102).
+  # Below that, a round only sizes and swaps pins, which adds no net.
+  if {$round == 1 || $setup_slow < -0.15} {
     set moves unbuffer,sizeup,swap,buffer,clone
   } else {
     set moves sizeup,swap
