@@ -82,7 +82,7 @@ finish: route
 	$(call stage_figures,6_final)
 
 # Timing and antenna ECO on the final layout
-# Two repair rounds, each in a session of its own. The results go to a flow
+# Three repair rounds, each in a session of its own. The results go to a flow
 # variant of their own, eco, and its GDS is streamed by the flow from the DEF
 # there. The synthesized netlist is linked from base.
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pahrump_demod/eco
@@ -90,15 +90,17 @@ ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/pahrump_demod/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/pahrump_demod/eco
 ECO_INPUTS = flow/eco.tcl flow/extract_corners.tcl flow/fastroute.tcl constraints/pahrump_demod.sdc
 
+ECO_ROUNDS = 1 2 3
+
 .PHONY: eco
 eco: finish
 	@mkdir -p $(STAMPS) $(ECO_LOGS) $(FLOW_WORK)/runs
-	@digest=$$(cat $(STAMPS)/finish | sha256sum; sha256sum $(ECO_INPUTS) | sha256sum); \
+	@digest=$$(cat $(STAMPS)/finish | sha256sum; sha256sum $(ECO_INPUTS) | sha256sum; echo $(ECO_ROUNDS)); \
 	if [ "$$digest" == "$$(cat $(STAMPS)/eco 2>/dev/null)" ] && [ -f $(ECO_RESULTS)/6_final.gds ]; then \
 	  echo "eco: inputs unchanged, kept"; \
 	else \
 	  rm -f $(STAMPS)/eco $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_1_merged.gds; \
-	  for round in 1 2; do \
+	  for round in $(ECO_ROUNDS); do \
 	    ECO_ROUND=$$round FLOW_RESULTS=$(FLOW_RESULTS) ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
 	      FLOW_WORK=$(FLOW_WORK) openroad -no_init -threads 8 -exit flow/eco.tcl > $(ECO_LOGS)/eco$$round.log 2>&1 \
 	      || { tail -20 $(ECO_LOGS)/eco$$round.log; exit 1; }; \

@@ -27,8 +27,8 @@ foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
 }
 # One round a session. A second round in the same session ended with a
 # segmentation fault in global_route -end_incremental after the first round's
-# detailed_route, so the Makefile starts round 2 in a new session
-# (ECO_ROUND=2), on eco_round1.odb.
+# detailed_route, so the Makefile starts each round in a new session
+# (ECO_ROUND=N), on the database of round N - 1.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {$round == 1} {
   set round_db $results/6_final.odb
