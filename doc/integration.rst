@@ -138,7 +138,7 @@ y = 150, 450, 750 and 1,050 um from the block's origin, each joined to
 every TopMetal1 strap it crosses: 112 feed points on each rail. VDD straps
 sit at x = 39.12 + 75.6 k um and VSS straps at x = 25.12 + 75.6 k um.
 Fed this way, the block's own static drop on the full-load workload is
-1.0 mV (0.08% of 1.2 V) on the worse rail (sign-off on run 03), which
+0.96 mV (0.08% of 1.2 V) on the worse rail (sign-off on run 04), which
 leaves almost all of the 3% to the chip.
 
 Scan

@@ -547,24 +547,24 @@ K = 4 ratio becomes
 
     (17.6 + 15 + 8 + 5) / (17.6 + 60 + 8 + 7) = 45.6 / 92.6 = 49.2%
 
-which keeps 5.8 points below the limit. The routed power run (run 03,
+which keeps 5.8 points below the limit. The routed power run (run 04,
 bench activity on the routed netlist with its extracted parasitics, typical
 corner) measured:
 
 =========  ================  ==================
 workload   standard cells    share of full load
 =========  ================  ==================
-full load  59.1 mW           100%
-K = 4      27.0 mW           45.6%
-idle       7.0 mW            11.9%
+full load  59.5 mW           100%
+K = 4      26.9 mW           45.3%
+idle       7.0 mW            11.7%
 =========  ================  ==================
 
 Idle is mostly the clock tree above the gates and the ungated registers
-(5.5 mW of clock power), which the plan had at 8% of full load. It came out
-at 9.3%, and the idle ratio keeps 3.1 points of margin.
+(5.4 mW of clock power), which the plan had at 8% of full load. It came out
+at 9.1%, and the idle ratio keeps 3.3 points of margin.
 
-The placed design has 44,809 cells (run 03), which misses the target of
-about 32,000 by 40%. The differential and offset unit is most of the miss:
+The placed design has 45,036 cells (run 04), which misses the target of
+about 32,000 by 41%. The differential and offset unit is most of the miss:
 about 20,500 cells against 11,600 planned, because the kit has no full-adder
 cell and every flop carries a reset pin.
 

@@ -49,3 +49,13 @@ that decided something is beside this table.
      - 0 (router), 0 antenna nets
      - 44,809
      - 2,800,526
+   * - 04 (``04_closure.rst``)
+     - 0060db5
+     - clean build, three ECO rounds, GDS
+     - -0.047 (sign-off)
+     - -0.074 (sign-off)
+     - +0.015 (sign-off, fast)
+     - 0
+     - 0 (router), 0 antenna nets
+     - 45,036
+     - 2,800,526

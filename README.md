@@ -10,13 +10,20 @@ CORDIC and adds it into a 32-bit per-bin phase. One AXI4-Stream beat per bin
 leaves on the east edge, 22 cycles after the ADC word that closes the bin.
 Eight single-port SRAMs hold the per-bin state.
 
-![Layout of run 02: eight SRAMs in four rows around the center band, Metal2 and Metal3 shown](doc/layout.png)
+![Layout of run 04: eight SRAMs in four rows around the center band, Metal2 and Metal3 shown](doc/layout.png)
 
-**The block is not signed off.** It is routed to GDS, KLayout DRC and LVS
-pass on run 03's GDS, and the ECO of run 03 brought setup at the slow corner
-to -0.082 ns on 4 endpoints. Setup, the clock-pin slew of five ring
-registers and the slew, capacitance and fanout checks are still open. Every
-miss stands in `signoff/pending` with its figure.
+**The block is not signed off.** Run 04 built it from a clean clone to GDS
+with `make signoff`, and the whole sign-off run in both modes ended in
+SIGNOFF OPEN. 28 checks passed, DRC and LVS among them, and the
+project's own checks all passed. Two checks stay open:
+
+- setup at the slow corner misses by 0.047 ns on 2 of 9,206 endpoints, the
+  carry chains of the first two CORDIC stages;
+- capacitance is over Liberty's limit on up to 4 pins (worst 344 fF
+  against 300 at the slow corner).
+
+Every miss stands in `signoff/pending` with its figure, and run 04's record
+(`runs/04_closure.rst`) gives the causes.
 
 The RTL is frozen at commit `6a4b6f8`. The die outline that the 54%
 starting utilization gave is 2139.84 x 1345.68 um (2,879,500 um2), with a
@@ -24,36 +31,63 @@ core of 2116.80 x 1323.00 um.
 
 ## Targets and results
 
-Figures from the sign-off command on run 03's database (`make eco`, commit
-`8390496`), unless marked. Runs are described in `runs/`.
+Figures from run 04 (`make signoff SIGNOFF_FLAGS=--record` at commit
+`0060db5`, in a clean clone): the sign-off command's, and the project's own
+checks where marked. `runs/signoff.csv` holds the recorded figures, and the
+runs are described in `runs/`.
 
 | target | limit | measured | state |
 |---|---|---|---|
 | throughput at K = 1, 2,048 bins | 1 bin per cycle | 1.0 (bench `test=workload`) | met |
 | latency, every bin and K | at most 23 cycles, identical | 22, spread 0 (bench) | met |
-| core_clk setup, slow corner, 5% OCV | slack >= 0 | -0.082 ns, 4 of 9,207 endpoints | open |
-| hold, fast corner | slack >= 0 | +0.036 ns | met |
-| scan shift at 25 MHz, both clocks | slack >= 0 | setup +11.95 ns, hold +0.036 ns | met |
-| placed cells | about 32,000 | 44,809 | open |
-| starting utilization, aspect | 54%, 1.6:1 | 54.0%, core 2116.80 x 1323.00 um | met |
+| core_clk setup, slow corner, 5% OCV | slack >= 0 | -0.047 ns, 2 of 9,206 endpoints | open |
+| hold, fast corner | slack >= 0 | +0.015 ns | met |
+| scan shift at 25 MHz, both clocks | slack >= 0 | setup +13.50 ns, hold +0.015 ns | met |
+| placed cells | about 32,000 | 45,036 | open |
+| starting utilization, aspect | 54%, 1.6:1 | 54.0%, core 2116.80 x 1323.00 um (`make check-floorplan`) | met |
 | flops behind clock gates | at least 90% | 94.8% (`make check-gating`) | met |
-| idle power / full load | at most 15% | 11.9% (`make check-power`, routed netlist, SPEF, typical) | met |
-| K = 4 power / full load | at most 55% | 45.6% (same run) | met |
-| full-load standard-cell power | | 59.1 mW over the bench's window (typical); sign-off's whole workload 51.9 mW with the SRAMs | |
-| static IR drop per rail | at most 3% | 0.08% (1.0 mV), fed at an assumed chip grid | met |
-| clock-pin slew at typical | at most 150 ps | 215 ps on 5 ring registers | open |
-| slew, capacitance, fanout | Liberty and kit limits | 126 slew, 21 capacitance, 21 fanout misses | open |
-| signal layers | Metal1 to TopMetal1 | nothing on TopMetal2 | met |
+| idle power / full load | at most 15% | 11.7% (`make check-power`, routed netlist, SPEF, typical) | met |
+| K = 4 power / full load | at most 55% | 45.3% (same run) | met |
+| full-load standard-cell power | | 59.5 mW over the bench's window (typical); the sign-off command's whole workload 52.2 mW with the SRAMs | |
+| static IR drop per rail | at most 3% | 0.08% (0.96 mV), fed at an assumed chip grid | met |
+| clock-pin slew at typical | at most 150 ps | 83 ps at worst | met |
+| slew and fanout | Liberty's and the kit's limits | no pin over | met |
+| capacitance | Liberty's limits | 4 pins over at the slow corner, 2 at typical | open |
+| signal layers | Metal1 to TopMetal1 | nothing on TopMetal2 (`make check-topmetal2`) | met |
 | router DRC, antenna | clean | 0, 0 | met |
-| KLayout DRC | clean | pass, main and extra rules (density not checked) | met |
-| LVS | clean | pass on run 03's GDS | met |
+| KLayout DRC | clean | 0 markers, main and extra rules (density not checked) | met |
+| LVS | clean | pass | met |
+
+## Sign-off
+
+The machine's `signoff` command is the project's sign-off, and only its
+SIGNOFF PASS signs the block off. `signoff/pahrump_demod.toml` configures it
+and includes the locked limits. Open items stand in `signoff/pending`, with
+the project's own rows (keys without a colon) for targets that the command
+does not judge.
+
+The project's own checks cover the targets that the command does not
+measure. Each is run by `make signoff` and is seen to fail on a planted
+fault, under a `[[fault]]` entry that the command's faults check runs:
+
+| check | target | fault |
+|---|---|---|
+| `make check-power` | idle and K = 4 power as shares of full load | `clock_gates_open` |
+| `make check-gating` | share of flops behind clock gates | `flops_ungated` |
+| `make check-floorplan` | utilization, outline and pins by edge | `floorplan_routes_on_topmetal2` |
+| `make check-reset` | no control output unknown after reset (four-state) | `tvalid_unreset` |
+| `make check-scan` | a pattern through every scan chain, no bit lost | `scan_chain_cut` |
+| `make check-topmetal2` | nothing of the block on TopMetal2 | `topmetal2_straps` |
+
+The SDC sets no slew limit on clock paths, so the command's own clock-pin
+slew check (150 ps at the typical corner) is the only one.
 
 ## Tools
 
-The build needs these installed tools: `signoff` (the sign-off command, which
-is the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys
-(with `read_slang`), Verilator, Icarus Verilog, KLayout with its Python
-module, Python 3 and the IHP SG13G2 PDK under `$PDK_ROOT`.
+The build needs these installed tools: `signoff` (the sign-off command),
+OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`),
+Verilator, Icarus Verilog, KLayout with its Python module, Python 3 and the
+IHP SG13G2 PDK under `$PDK_ROOT`.
 
 ## Use
 
@@ -66,13 +100,16 @@ on the placed database and the floorplan check.
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `gp`, `place`, `cts`, `route`, `finish` | the flow up to that stage, in `build/flow` |
-| `make eco` | the timing and antenna ECO round on the routed database |
+| `make eco` | three timing and antenna repair rounds on the routed database |
 | `make views` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC in `build/views` |
-| `make signoff` | every stage, the ECO, the views, the sign-off command and the project's own checks |
+| `make signoff` | every stage, the ECO, the views, the sign-off command and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make checks` | power ratios, four-state reset, TopMetal2, gated flops, scan shift |
+| `make layout-picture` | `doc/layout.png` from the ECO's GDS |
 | `make ci` | the continuous-integration checks above |
 
-A stage reruns when the content of its inputs changes.
+A stage reruns when the content of its inputs changes. From a clean clone,
+`make signoff` takes about two and a half hours on 8 threads, an hour of it
+in the sign-off command's DRC.
 
 ## Repository
 
