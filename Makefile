@@ -82,7 +82,9 @@ finish: route
 	$(call stage_figures,6_final)
 
 # Timing and antenna ECO on the final layout
-# Three repair rounds, each in a session of its own. The results go to a flow
+# Three repair rounds and a targeted round, each in a session of its own. The
+# targeted round sizes drivers near their capacitance limit and delays the
+# clock of registers that still miss setup. The results go to a flow
 # variant of their own, eco, and its GDS is streamed by the flow from the DEF
 # there. The synthesized netlist is linked from base.
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pahrump_demod/eco
@@ -90,7 +92,7 @@ ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/pahrump_demod/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/pahrump_demod/eco
 ECO_INPUTS = flow/eco.tcl flow/extract_corners.tcl flow/fastroute.tcl constraints/pahrump_demod.sdc
 
-ECO_ROUNDS = 1 2 3
+ECO_ROUNDS = 1 2 3 4
 
 .PHONY: eco
 eco: finish

@@ -70,6 +70,136 @@ proc read_extracted {db_file prefix} {
   read_sdc [file join $::flow_dir .. constraints pahrump_demod.sdc]
 }
 
+# Targeted rounds
+# The last round makes only edits that the extracted timing asks for by name,
+# because a general repair on the global-route estimate chases the estimate's
+# pessimism (runs/04_closure.rst).
+set ::targeted_rounds {4}
+# A driver is sized up where its extracted load exceeds this share of its
+# Liberty limit at the slow corner. Rerouting its net after the resize may
+# lengthen it, so the share leaves room.
+set ::cap_share 0.9
+# Useful skew: a register that misses setup by extraction gets a buffer in
+# front of its clock pin where the paths that it launches and its hold checks
+# (fast and slow corner, scan shift included, since the flow's SDC leaves
+# scan_en free) can give up the delay.
+set ::skew_target 0.05
+set ::skew_launch_reserve 0.4
+set ::skew_hold_reserve 0.12
+set ::skew_buffer sg13g2_buf_1
+set ::skew_max_buffers 3
+set ::skew_count 0
+
+proc worst_path_slack {args} {
+  set path [lindex [find_timing_paths {*}$args] 0]
+  if {$path eq ""} {
+    return 1e9
+  }
+  return [get_property $path slack]
+}
+
+# Pins whose load is above cap_share of their limit at the slow corner, as
+# {pin limit load} from the timer's capacitance report
+proc capacitance_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_count 500 -scenes slow -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+\s+\((MET|VIOLATED)\)$} $line -> pin limit load]} {
+      if {$limit > 0 && $load > $::cap_share * $limit} {
+        lappend pins [list $pin $limit $load]
+      }
+    }
+  }
+  return $pins
+}
+
+proc size_for_capacitance {} {
+  set sized 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set pins [capacitance_pins]
+    if {![llength $pins]} break
+    foreach entry $pins {
+      lassign $entry pin_name limit load
+      set inst [get_cells -of_objects [get_pins $pin_name]]
+      set master [get_property $inst ref_name]
+      if {![regexp {^(.*_)(\d+)$} $master -> stem size]} {
+        utl::warn FLW 974 "ECO: $pin_name ($master) is at [format %.0f [expr {1000 * $load}]] fF and has no larger size"
+        continue
+      }
+      set larger ""
+      foreach step {2 4 8} {
+        if {[llength [get_lib_cells -quiet */$stem[expr {$size * $step}]]]} {
+          set larger $stem[expr {$size * $step}]
+          break
+        }
+      }
+      if {$larger eq ""} {
+        utl::warn FLW 975 "ECO: $pin_name ($master) is at [format %.0f [expr {1000 * $load}]] fF and has no larger size"
+        continue
+      }
+      replace_cell $inst [lindex [get_lib_cells */$larger] 0]
+      incr sized
+      utl::info FLW 976 [format "ECO: %s drives %.0f fF against %.0f, %s becomes %s" $pin_name \
+        [expr {1000 * $load}] [expr {1000 * $limit}] $master $larger]
+    }
+  }
+  set left [capacitance_pins]
+  utl::info FLW 977 "ECO: $sized drivers sized for capacitance, [llength $left] still above [expr {round(100 * $::cap_share)}]%"
+}
+
+proc delay_capture_clocks {} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $::skew_target] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  set count 0
+  foreach end $ends {
+    set inst [get_cells -of_objects [get_pins $end]]
+    set clock_pin [get_pins -quiet -of_objects $inst -filter "name == CLK"]
+    if {![llength $clock_pin]} {
+      utl::info FLW 978 "ECO: $end has no register clock pin, left"
+      continue
+    }
+    set inputs [get_pins -of_objects $inst -filter "direction == input"]
+    for {set buffers 0} {$buffers < $::skew_max_buffers} {incr buffers} {
+      set setup [worst_path_slack -path_delay max -scenes slow -to $end]
+      if {$setup >= $::skew_target} break
+      set launch [worst_path_slack -path_delay max -scenes slow -from $clock_pin]
+      set hold [expr {min([worst_path_slack -path_delay min -scenes fast -to $inputs],
+                           [worst_path_slack -path_delay min -scenes slow -to $inputs])}]
+      if {$launch < $::skew_launch_reserve || $hold < $::skew_hold_reserve} {
+        utl::info FLW 979 [format "ECO: %s misses setup by %.3f ns, but launch slack %.3f and hold %.3f leave no room" \
+          $end $setup $launch $hold]
+        break
+      }
+      # The buffer is made in the database, because insert_buffer stops in
+      # the detailed placer here (pointOffMacro). Its net is short and is
+      # timed without wire until the round's router has drawn it.
+      set name skew_[incr ::skew_count]
+      set register [sta::sta_to_db_inst $inst]
+      set block [ord::get_db_block]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::skew_buffer] $name]
+      set net [odb::dbNet_create $block ${name}_clk]
+      $net setSigType CLOCK
+      set clock_iterm [$register findITerm CLK]
+      set clock_net [$clock_iterm getNet]
+      $clock_iterm disconnect
+      [$buffer findITerm A] connect $clock_net
+      [$buffer findITerm X] connect $net
+      $clock_iterm connect $net
+      $buffer setLocation {*}[$register getLocation]
+      $buffer setPlacementStatus PLACED
+      utl::info FLW 980 [format "ECO: %s at %.3f ns, clock delayed by %s (launch %.3f, hold %.3f)" \
+        $end $setup $name $launch $hold]
+      incr count
+    }
+  }
+  utl::info FLW 981 "ECO: $count clock buffers for useful skew"
+}
+
 set route_args [list -output_drc $reports/eco_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1 \
   -drc_report_iter_step 5]
 set added 0
@@ -77,6 +207,7 @@ set resized {}
 
 foreach round [list $round] {
   set prefix $eco/eco_round$round
+  set ::spef_prefix $prefix
   read_extracted $round_db $prefix
 
   set setup_slow [worst_slack max slow]
@@ -85,7 +216,10 @@ foreach round [list $round] {
   set antenna_nets [check_antennas -report_file $reports/eco_round${round}_antennas.log]
   utl::info FLW 971 [format "ECO round %d, before: setup %.3f (slow), hold %.3f (fast) %.3f (slow),\
     %d antenna nets" $round $setup_slow $hold_fast $hold_slow $antenna_nets]
-  if {$setup_slow >= 0 && min($hold_fast, $hold_slow) >= 0 && $antenna_nets == 0} {
+  set cap_pins [llength [capacitance_pins]]
+  utl::info FLW 982 "ECO round $round, before: $cap_pins drivers above [expr {round(100 * $::cap_share)}]% of their capacitance limit"
+  if {$setup_slow >= 0 && min($hold_fast, $hold_slow) >= 0 && $antenna_nets == 0 &&
+      ($round ni $::targeted_rounds || $cap_pins == 0)} {
     file copy -force $round_db $eco/eco_round$round.odb
     break
   }
@@ -108,13 +242,23 @@ foreach round [list $round] {
   # delay up to 0.15 ns worse than extraction, so a buffering round on a
   # smaller miss chases its own estimate (run 03: -0.075 ns went to -0.102).
   # Below that, a round only sizes and swaps pins, which adds no net.
-  if {$round == 1 || $setup_slow < -0.15} {
-    set moves unbuffer,sizeup,swap,buffer,clone
+  if {$round in $::targeted_rounds} {
+    # A targeted round: drivers near their capacitance limit are sized up,
+    # and registers that still miss setup get their clock later.
+    # It repairs no hold. The skew buffers keep a hold reserve, and the
+    # resizer stops on its own parasitics state (EST-0104) once the database
+    # has been edited directly.
+    size_for_capacitance
+    delay_capture_clocks
   } else {
-    set moves sizeup,swap
+    if {$round == 1 || $setup_slow < -0.15} {
+      set moves unbuffer,sizeup,swap,buffer,clone
+    } else {
+      set moves sizeup,swap
+    }
+    repair_timing -setup -setup_margin 0.05 -sequence $moves -max_buffer_percent 2 -verbose
+    repair_timing -hold -hold_margin 0.05 -verbose
   }
-  repair_timing -setup -setup_margin 0.05 -sequence $moves -max_buffer_percent 2 -verbose
-  repair_timing -hold -hold_margin 0.05 -verbose
 
   # Legalise only the new and resized cells
   set locked {}
