@@ -11,12 +11,12 @@ CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 CHECK_GDS ?= $(CHECK_RESULTS)/6_final.gds
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
-.PHONY: checks check-power check-reset check-topmetal2 check-gating check-scan
+.PHONY: checks check-power check-reset check-topmetal2 check-gating check-scan check-views
 
 # Every check runs, so that one failure does not hide the next
 checks:
 	status=0; \
-	for check in check-power check-reset check-topmetal2 check-gating check-scan; do \
+	for check in check-power check-reset check-topmetal2 check-gating check-scan check-views; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -36,6 +36,10 @@ check-gating:
 
 check-scan:
 	python3 tests/scan/scan_shift.py $(CHECK_NETLIST)
+
+# Hand-off views, as make views wrote them
+check-views:
+	$(CHECK_PYTHON) checks/views.py $(VIEWS)
 
 # Fault inputs, built in build/checks/faults
 .PHONY: fault-ungated-db fault-topmetal2-gds fault-open-gates-netlist fault-unreset-netlist

@@ -51,6 +51,21 @@ report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
+# The model's area is the outline
+# write_timing_model gives a smaller area and leaves out the semicolon.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set outline_area [format %.4f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+set channel [open $views/${design}_$corner.lib]
+set model [read $channel]
+close $channel
+if {![regsub {\n(\s*)area : [0-9.]+ *;?} $model "\n\\1area : $outline_area ;" model]} {
+  utl::error FLW 990 "no area in the timing model"
+}
+set channel [open $views/${design}_$corner.lib w]
+puts -nonewline $channel $model
+close $channel
+
 # The abstract does not depend on the corner, so the slow session writes it.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef

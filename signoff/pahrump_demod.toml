@@ -133,3 +133,10 @@ build = "python3 checks/reset_x.py --netlist build/flow/results/ihp-sg13g2/pahru
 command = "python3 checks/reset_x.py --netlist build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.v"
 says = "m_axis_tvalid unknown in"
 needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.v"]
+
+[[fault]]
+name = "fast_view_from_slow"
+build = "cp build/views/pahrump_demod_slow.lib build/views/pahrump_demod_fast.lib"
+command = "/opt/eda/bin/python3 checks/views.py build/views"
+says = "fast view is not faster"
+needs = ["build/views/pahrump_demod.lef", "build/views/pahrump_demod.gds", "build/views/pahrump_demod.v", "build/views/pahrump_demod_slow.lib", "build/views/pahrump_demod_fast.lib", "build/views/pahrump_demod_slow.spef", "build/views/pahrump_demod_fast.spef", "build/views/pahrump_demod.sdc"]

@@ -1,0 +1,317 @@
+#!/usr/bin/env python3
+"""The hand-off views agree with each other and with the layout."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+DESIGN = "pahrump_demod"
+
+# Signal pins may only be drawn on these layers
+PIN_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
+
+# Inputs without setup and hold arcs in the functional timing models
+# Scan controls are held by case analysis in the functional mode. The resets
+# are asserted asynchronously and released through their synchronizers, so the
+# model gives their release a setup arc and no hold arc.
+NO_ARCS = {"scan_en", "scan_mode"}
+NO_HOLD = {"core_rst_n", "ring_rst_n"}
+
+TOLERANCE_UM = 0.005
+
+
+def bits(name, msb, lsb):
+    if msb is None:
+        return [name]
+    step = -1 if msb >= lsb else 1
+    return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
+
+
+def read_lef(path):
+    text = path.read_text()
+    macro = re.search(r"^MACRO (\S+)", text, re.M)
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M)
+    pins = {}
+    for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.M | re.S):
+        body = match.group(2)
+        direction = re.search(r"DIRECTION (\w+)", body)
+        use = re.search(r"USE (\w+)", body)
+        shapes = []
+        layer = None
+        for line in body.splitlines():
+            layer_match = re.match(r"\s*LAYER (\S+) ;", line)
+            rect_match = re.match(r"\s*RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", line)
+            if layer_match:
+                layer = layer_match.group(1)
+            elif rect_match:
+                shapes.append((layer, tuple(float(value) for value in rect_match.groups())))
+        pins[match.group(1)] = {
+            "direction": direction.group(1).lower() if direction else None,
+            "use": use.group(1).upper() if use else "SIGNAL",
+            "shapes": shapes,
+        }
+    return {
+        "name": macro.group(1) if macro else None,
+        "size": (float(size.group(1)), float(size.group(2))) if size else None,
+        "pins": pins,
+    }
+
+
+def liberty_groups(text):
+    """Top-level groups of the cell as (kind, name, body), found by brace depth."""
+    groups = []
+    for match in re.finditer(r'\b(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text):
+        depth = 1
+        position = match.end()
+        while depth and position < len(text):
+            if text[position] == "{":
+                depth += 1
+            elif text[position] == "}":
+                depth -= 1
+            position += 1
+        groups.append((match.group(1), match.group(2), text[match.end():position - 1], match.start()))
+    return groups
+
+
+def read_liberty(path):
+    text = path.read_text()
+    cell = re.search(r'\bcell\s*\(\s*"?([^")]+)"?\s*\)', text)
+    area = re.search(r"\barea\s*:\s*([\d.]+)", text)
+    types = {}
+    for match in re.finditer(r'type\s*\(\s*"?([^")]+)"?\s*\)\s*\{(.*?)\}', text, re.S):
+        body = match.group(2)
+        bit_from = re.search(r"bit_from\s*:\s*(\d+)", body)
+        bit_to = re.search(r"bit_to\s*:\s*(\d+)", body)
+        types[match.group(1)] = (int(bit_from.group(1)), int(bit_to.group(1)))
+    pins = {}
+    buses = []
+    for kind, name, body, start in liberty_groups(text):
+        if kind == "bus":
+            bus_type = re.search(r'bus_type\s*:\s*"?(\w+)"?', body)
+            direction = re.search(r"direction\s*:\s*(\w+)", body)
+            buses.append((name, types.get(bus_type.group(1) if bus_type else name), start, len(body),
+                          direction.group(1) if direction else None))
+            continue
+        direction = re.search(r"direction\s*:\s*(\w+)", body)
+        arcs = []
+        for timing in re.finditer(r"timing\s*\(\s*\)\s*\{", body):
+            depth = 1
+            position = timing.end()
+            while depth:
+                depth += {"{": 1, "}": -1}.get(body[position], 0)
+                position += 1
+            arc = body[timing.end():position - 1]
+            related = re.search(r'related_pin\s*:\s*"?(\w+)"?', arc)
+            timing_type = re.search(r"timing_type\s*:\s*(\w+)", arc)
+            tables = {}
+            for table in re.finditer(r"(cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\([^)]*\)\s*\{(.*?)\}",
+                                     arc, re.S):
+                values = re.search(r'values\s*\(\s*"([^"]*)"', table.group(2))
+                if values:
+                    tables[table.group(1)] = [float(value) for value in values.group(1).split(",")]
+            arcs.append((related.group(1) if related else None, timing_type.group(1) if timing_type else None, tables))
+        pins[name] = {"direction": direction.group(1) if direction else None,
+                      "clock": bool(re.search(r"\bclock\s*:\s*true", body)), "arcs": arcs, "start": start}
+    # A bus's bits inherit its direction
+    for name, (bit_from, bit_to), start, length, direction in [bus for bus in buses if bus[1]]:
+        for bit in bits(name, bit_from, bit_to):
+            if bit in pins and pins[bit]["direction"] is None:
+                pins[bit]["direction"] = direction
+    return {"name": cell.group(1) if cell else None, "area": float(area.group(1)) if area else None,
+            "pins": pins}
+
+
+def read_verilog_ports(path):
+    ports = {}
+    name = None
+    with open(path) as netlist:
+        for line in netlist:
+            module = re.match(r"\s*module\s+(\w+)", line)
+            if module:
+                name = module.group(1)
+                continue
+            declaration = re.match(r"\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", line)
+            if declaration:
+                direction, msb, lsb, port = declaration.groups()
+                for bit in bits(port, int(msb) if msb else None, int(lsb) if lsb else None):
+                    ports[bit] = direction
+            elif re.match(r"\s*(wire|\w+\s+\w+\s*\()", line) and ports:
+                break
+    return name, ports
+
+
+def read_spef_ports(path):
+    names = {}
+    ports = {}
+    design = None
+    section = None
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*DESIGN "):
+                design = line.split(None, 1)[1].strip().strip('"')
+            elif line.startswith("*NAME_MAP"):
+                section = "map"
+            elif line.startswith("*PORTS"):
+                section = "ports"
+            elif line.startswith("*D_NET") or line.startswith("*POWER_NETS") or line.startswith("*GROUND_NETS"):
+                break
+            elif section == "map" and line.startswith("*"):
+                key, value = line.split(None, 1)
+                names[key] = value.strip()
+            elif section == "ports" and line.strip():
+                fields = line.split()
+                port = names.get(fields[0], fields[0]).replace("\\", "")
+                ports[port] = {"I": "input", "O": "output", "B": "inout"}.get(fields[1], fields[1])
+    return design, ports
+
+
+def gds_bbox(path):
+    import klayout.db as kdb
+
+    layout = kdb.Layout()
+    layout.read(str(path))
+    cell = layout.cell(DESIGN)
+    if cell is None:
+        return None
+    box = cell.dbbox()
+    return (box.left, box.bottom, box.right, box.top)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("views", nargs="?", default=str(ROOT / "build/views"))
+    args = parser.parse_args()
+    views = Path(args.views)
+    failures = []
+
+    def check(condition, message):
+        if not condition:
+            failures.append(message)
+        return condition
+
+    files = {
+        "lef": views / f"{DESIGN}.lef",
+        "gds": views / f"{DESIGN}.gds",
+        "netlist": views / f"{DESIGN}.v",
+        "slow": views / f"{DESIGN}_slow.lib",
+        "fast": views / f"{DESIGN}_fast.lib",
+        "slow_spef": views / f"{DESIGN}_slow.spef",
+        "fast_spef": views / f"{DESIGN}_fast.spef",
+        "sdc": views / f"{DESIGN}.sdc",
+    }
+    missing = [str(path) for path in files.values() if not path.is_file()]
+    if missing:
+        print("views: FAIL, missing " + ", ".join(missing))
+        return 1
+
+    # Names and ports
+    lef = read_lef(files["lef"])
+    module, netlist_ports = read_verilog_ports(files["netlist"])
+    liberty = {corner: read_liberty(files[corner]) for corner in ("slow", "fast")}
+    spef = {corner: read_spef_ports(files[f"{corner}_spef"]) for corner in ("slow", "fast")}
+    check(lef["name"] == DESIGN, f"LEF macro is {lef['name']}")
+    check(module == DESIGN, f"netlist module is {module}")
+    for corner in ("slow", "fast"):
+        check(liberty[corner]["name"] == DESIGN, f"{corner} Liberty cell is {liberty[corner]['name']}")
+        check(spef[corner][0] == DESIGN, f"{corner} SPEF design is {spef[corner][0]}")
+
+    signal_pins = {name: pin for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    supply_pins = {name: pin for name, pin in lef["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+    check(len(netlist_ports) > 0, "netlist has no ports")
+    check(set(signal_pins) == set(netlist_ports),
+          f"LEF and netlist ports differ: {sorted(set(signal_pins) ^ set(netlist_ports))[:8]}")
+    for name, direction in netlist_ports.items():
+        if name in signal_pins:
+            check(signal_pins[name]["direction"] == direction,
+                  f"{name} is {signal_pins[name]['direction']} in the LEF and {direction} in the netlist")
+    for corner in ("slow", "fast"):
+        pins = {name: pin for name, pin in liberty[corner]["pins"].items() if name not in supply_pins}
+        check(set(pins) == set(netlist_ports),
+              f"{corner} Liberty and netlist ports differ: {sorted(set(pins) ^ set(netlist_ports))[:8]}")
+        for name, pin in pins.items():
+            if name in netlist_ports:
+                check(pin["direction"] == netlist_ports[name],
+                      f"{name} is {pin['direction']} in the {corner} Liberty and {netlist_ports[name]} in the netlist")
+        spef_ports = spef[corner][1]
+        check(set(spef_ports) == set(netlist_ports),
+              f"{corner} SPEF and netlist ports differ: {sorted(set(spef_ports) ^ set(netlist_ports))[:8]}")
+    check({"VDD", "VSS"} <= set(supply_pins), f"LEF supply pins are {sorted(supply_pins)}")
+
+    # Outline
+    width, height = lef["size"]
+    box = gds_bbox(files["gds"])
+    if check(box is not None, f"GDS has no cell {DESIGN}"):
+        check(abs(box[0]) < TOLERANCE_UM and abs(box[1]) < TOLERANCE_UM
+              and abs(box[2] - width) < TOLERANCE_UM and abs(box[3] - height) < TOLERANCE_UM,
+              f"GDS extent {box} differs from the LEF size {width} x {height}")
+    for corner in ("slow", "fast"):
+        area = liberty[corner]["area"]
+        check(area is not None and abs(area - width * height) < 1.0,
+              f"{corner} Liberty area {area} differs from the LEF outline {width * height:.0f} um2")
+
+    # Signal pins on the edge
+    for name, pin in signal_pins.items():
+        check(len(pin["shapes"]) > 0, f"{name} has no shape")
+        for layer, (left, bottom, right, top) in pin["shapes"]:
+            check(layer in PIN_LAYERS, f"{name} is drawn on {layer}")
+            on_edge = (abs(left) < TOLERANCE_UM or abs(bottom) < TOLERANCE_UM
+                       or abs(right - width) < TOLERANCE_UM or abs(top - height) < TOLERANCE_UM)
+            check(on_edge, f"{name} at ({left}, {bottom}) does not touch the outline")
+
+    # Timing arcs
+    for corner in ("slow", "fast"):
+        for name, pin in liberty[corner]["pins"].items():
+            if name in supply_pins:
+                continue
+            types = {arc[1] for arc in pin["arcs"]}
+            base = name.split("[")[0]
+            if pin["clock"]:
+                check({"min_clock_tree_path", "max_clock_tree_path"} <= types,
+                      f"clock {name} has no insertion delay in the {corner} model")
+            elif pin["direction"] == "output":
+                check("rising_edge" in types, f"output {name} has no clock-to-output arc in the {corner} model")
+            elif base not in NO_ARCS:
+                check("setup_rising" in types, f"input {name} has no setup arc in the {corner} model")
+                if base not in NO_HOLD:
+                    check("hold_rising" in types, f"input {name} has no hold arc in the {corner} model")
+
+    # Corners
+    # Each corner is written in a session of its own, because with several
+    # corners loaded the fast model gets the slow clock-to-output.
+    compared = 0
+    for name, pin in liberty["slow"]["pins"].items():
+        fast_pin = liberty["fast"]["pins"].get(name)
+        if fast_pin is None:
+            continue
+        fast_arcs = {(arc[0], arc[1]): arc[2] for arc in fast_pin["arcs"]}
+        for related, timing_type, tables in pin["arcs"]:
+            if timing_type not in ("rising_edge", "min_clock_tree_path", "max_clock_tree_path"):
+                continue
+            fast_tables = fast_arcs.get((related, timing_type), {})
+            for table in ("cell_rise", "cell_fall"):
+                if table not in tables or table not in fast_tables:
+                    continue
+                compared += 1
+                slow_value = max(tables[table])
+                fast_value = max(fast_tables[table])
+                check(fast_value < slow_value,
+                      f"fast view is not faster: {name} {timing_type} {table} {fast_value} ns against {slow_value} ns slow")
+    check(compared > 0, "no delay arc was compared between the corners")
+
+    ports = len(netlist_ports)
+    if failures:
+        for message in failures[:40]:
+            print("  " + message)
+        if len(failures) > 40:
+            print(f"  and {len(failures) - 40} more")
+        print(f"views: FAIL, {len(failures)} problems in {ports} ports")
+        return 1
+    print(f"views: PASS, {ports} ports agree in LEF, netlist, both Liberty models and both SPEF files; "
+          f"outline {width} x {height} um in LEF, GDS and Liberty; {compared} delay tables faster at the fast corner")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
