@@ -47,7 +47,11 @@ def read_lef(path):
                 layer = layer_match.group(1)
             elif rect_match:
                 shapes.append((layer, tuple(float(value) for value in rect_match.groups())))
+        gate = re.search(r"ANTENNAGATEAREA ([\d.]+)", body)
+        diff = re.search(r"ANTENNADIFFAREA ([\d.]+)", body)
         pins[match.group(1)] = {
+            "gate_area": float(gate.group(1)) if gate else 0.0,
+            "diff_area": float(diff.group(1)) if diff else 0.0,
             "direction": direction.group(1).lower() if direction else None,
             "use": use.group(1).upper() if use else "SIGNAL",
             "shapes": shapes,
@@ -259,6 +263,13 @@ def main():
             on_edge = (abs(left) < TOLERANCE_UM or abs(bottom) < TOLERANCE_UM
                        or abs(right - width) < TOLERANCE_UM or abs(top - height) < TOLERANCE_UM)
             check(on_edge, f"{name} at ({left}, {bottom}) does not touch the outline")
+
+    # Antenna areas, for the top level's antenna check across our edge
+    for name, pin in signal_pins.items():
+        if pin["direction"] == "input":
+            check(pin["gate_area"] > 0, f"input {name} has no ANTENNAGATEAREA in the LEF")
+        elif pin["direction"] == "output":
+            check(pin["diff_area"] > 0, f"output {name} has no ANTENNADIFFAREA in the LEF")
 
     # Timing arcs
     for corner in ("slow", "fast"):

@@ -66,7 +66,84 @@ set channel [open $views/${design}_$corner.lib w]
 puts -nonewline $channel $model
 close $channel
 
+# Antenna areas of the cells' pins, from their LEF, as master/pin -> {gate diff}
+proc read_antenna_areas {lef_file areas_name} {
+  upvar $areas_name areas
+  set channel [open $lef_file]
+  set master ""
+  set pin ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^MACRO (\S+)} $line -> master]} {
+      set pin ""
+    } elseif {[regexp {^\s+PIN (\S+)} $line -> pin]} {
+      set areas($master/$pin) {0.0 0.0}
+    } elseif {$pin ne "" && [regexp {^\s+ANTENNA(GATE|DIFF)AREA ([0-9.]+)} $line -> kind value]} {
+      lassign $areas($master/$pin) gate diff
+      if {$kind eq "GATE"} {
+        set gate [expr {max($gate, $value)}]
+      } else {
+        set diff [expr {max($diff, $value)}]
+      }
+      set areas($master/$pin) [list $gate $diff]
+    }
+  }
+  close $channel
+}
+
+# Antenna areas of the ports
+# write_abstract_lef gives none, so a top level would check the nets that
+# cross our edge without the gates and the diffusion that they reach inside.
+# Each signal pin gets the gate area of the cells that it drives and the
+# diffusion area of its driver and diodes.
+proc add_port_antenna_areas {lef_file} {
+  global platform sram_lib
+  read_antenna_areas $platform/lef/sg13g2_stdcell.lef areas
+  foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+    read_antenna_areas [file join $sram_lib .. lef $sram.lef] areas
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set gate 0.0
+    set diff 0.0
+    foreach iterm [$net getITerms] {
+      set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+      if {![info exists areas($key)]} {
+        utl::error FLW 991 "no antenna areas for $key"
+      }
+      lassign $areas($key) pin_gate pin_diff
+      set gate [expr {$gate + $pin_gate}]
+      set diff [expr {$diff + $pin_diff}]
+    }
+    set port_areas([$bterm getName]) [list $gate $diff]
+  }
+
+  set channel [open $lef_file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set out {}
+  set pin ""
+  foreach line $lines {
+    lappend out $line
+    if {[regexp {^  PIN (\S+)} $line -> pin]} continue
+    if {$pin ne "" && [info exists port_areas($pin)] && [regexp {^\s+USE SIGNAL ;} $line]} {
+      lassign $port_areas($pin) gate diff
+      if {$diff > 0} {
+        lappend out [format "    ANTENNADIFFAREA %.4f ;" $diff]
+      }
+      if {$gate > 0} {
+        lappend out "    ANTENNAMODEL OXIDE1 ;"
+        lappend out [format "    ANTENNAGATEAREA %.4f ;" $gate]
+      }
+    }
+  }
+  set channel [open $lef_file w]
+  puts -nonewline $channel [join $out \n]
+  close $channel
+}
+
 # The abstract does not depend on the corner, so the slow session writes it.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  add_port_antenna_areas $views/$design.lef
 }
