@@ -17,7 +17,8 @@ The Makefile builds every view from a clean checkout of the repository.
 view         contents
 ===========  ==================================================================
 GDS          the routed block, standard cells and SRAMs merged
-LEF          abstract with outline, pins, pin order and obstructions
+LEF          abstract with outline, pins, pin order, obstructions and each
+             pin's antenna gate or diffusion area
 Liberty      timing models of the block at the slow corner (1.08 V, 125 C) and
              the fast corner (1.32 V, -40 C)
 netlist      final Verilog netlist, with the scan chains stitched
@@ -27,7 +28,13 @@ SDC          constraints of the functional mode (``func``) and of scan shift
 ===========  ==================================================================
 
 ``make views`` writes them to ``build/views``, each Liberty view in an
-OpenROAD session with only its own corner loaded. The README states whether
+OpenROAD session with only its own corner loaded, and ``make check-views``
+holds them to one port list and one outline. The timing models are written
+without the SDC's driving cells, so the chip's own drivers apply. Each
+input pin's ANTENNAGATEAREA is the gate area of the cells that it drives
+inside the block, and each output's ANTENNADIFFAREA that of its driver, so
+the chip's antenna check and repair see the gates across the edge. The LEF
+gives no partial metal areas. The README states whether
 the run that made the views passed sign-off, and gives the power figures
 for idle, K = 4 and full load from the routed netlist.
 

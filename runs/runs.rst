@@ -59,3 +59,13 @@ that decided something is beside this table.
      - 0 (router), 0 antenna nets
      - 45,036
      - 2,800,526
+   * - 05 (``05_targeted_eco.rst``)
+     - 8aa84e3
+     - fourth ECO round on run 04, GDS
+     - +0.045 (sign-off)
+     - 0 (sign-off)
+     - +0.015 (sign-off, fast)
+     - 0
+     - 0 (router), 0 antenna nets
+     - 45,065
+     - 2,800,526

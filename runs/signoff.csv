@@ -4,16 +4,16 @@ pahrump_demod,bench_latency_cycles,22
 pahrump_demod,bench_latency_spread_cycles,0
 pahrump_demod,bench_window_end_ns,69497.2
 pahrump_demod,bench_window_start_ns,391.7
-pahrump_demod,cell_area_um2,713850
+pahrump_demod,cell_area_um2,714055
 pahrump_demod,core_area_um2,2.80053e+06
 pahrump_demod,die_area_um2,2.87954e+06
 pahrump_demod,excepted_endpoints,1568
 pahrump_demod,exceptions,12
-pahrump_demod,hold_slack_ns,0.015087
+pahrump_demod,hold_slack_ns,0.015506
 pahrump_demod,max_delays_ns,48.333
 pahrump_demod,period_ns,8.333
-pahrump_demod,power_mw,52.1731
-pahrump_demod,setup_slack_ns,-0.046742
+pahrump_demod,power_mw,52.155
+pahrump_demod,setup_slack_ns,0.045409
 pahrump_demod,synth_cells,39667
 pahrump_demod,timed_endpoints,18990
-pahrump_demod,wire_length_um,2.1044e+06
+pahrump_demod,wire_length_um,2.10067e+06
