@@ -77,7 +77,7 @@ yosys -q -l "$work/model.log" -p "
 # same properties as the full one. When it leaves registers behind, property
 # directed reachability gets the rest.
 reduce="read_aiger $work/miter.aig; fold; strash; print_stats; scorr; dc2; scorr; print_stats"
-yosys-abc -c "$reduce; dprove" | tee "$work/dprove.log"
+(cd "$work" && yosys-abc -c "$reduce; dprove") | tee "$work/dprove.log"
 if grep -q "^UNSATISFIABLE" "$work/dprove.log"; then
   echo "mutant $number: equivalent at the ports"
   exit 0
@@ -86,6 +86,6 @@ if grep -q "was asserted" "$work/dprove.log"; then
   echo "mutant $number: differs from demod_ctrl"
   exit 1
 fi
-yosys-abc -c "$reduce; pdr -v" | tee "$work/pdr.log"
+(cd "$work" && yosys-abc -c "$reduce; pdr -v") | tee "$work/pdr.log"
 grep -q "^Property proved" "$work/pdr.log"
 echo "mutant $number: equivalent at the ports"
