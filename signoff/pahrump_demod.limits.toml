@@ -85,3 +85,9 @@ max = 23
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Die outline that the 54% starting utilization gave at RTL freeze
+# (2139.84 x 1345.68 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2879540
