@@ -344,8 +344,10 @@ def main():
     run(["vvp", "-n", "scan_shift.vvp", f"+cycles={cycles}", f"+seed={args.seed}"], work)
     bits, samples = read_log(work / "shift.log")
 
-    print(f"{netlist.top}: {len(design.scan_flops)} scan flops, {cycles} shift cycles at 25 MHz")
-    print(f"{'chain':>5}  {'clock':8}  {'traced':>6}  {'shifted':>7}  result")
+    longest = max(len(flops) for flops in chains.values())
+    print(f"{netlist.top}: {len(design.scan_flops)} scan flops, {cycles} shift cycles simulated at 25 MHz")
+    print(f"longest chain {longest} flops, so a pattern takes {longest} shift cycles and one capture cycle")
+    print(f"{'chain':>5}  {'scan in':11}  {'scan out':11}  {'clock':8}  {'traced':>6}  {'shifted':>7}  result")
     for chain in range(RING_CHAIN + 1):
         traced = len(chains[chain])
         length = measured_length(bits[chain], samples[chain], cycles - MARGIN // 2)
@@ -360,7 +362,7 @@ def main():
         else:
             result = "ok"
         clock = "ring_clk" if chain == RING_CHAIN else "core_clk"
-        print(f"{chain:>5}  {clock:8}  {traced:>6}  {length if length else '-':>7}  {result}")
+        print(f"{chain:>5}  {f'scan_in[{chain}]':11}  {f'scan_out[{chain}]':11}  {clock:8}  {traced:>6}  {length if length else '-':>7}  {result}")
 
     for failure in failures:
         print(f"error: {failure}")
