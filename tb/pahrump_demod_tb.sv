@@ -129,6 +129,10 @@ module pahrump_demod_tb;
   bit          throughput_seen = 1'b0;
   real         throughput_min = 1.0e9;
   longint      pulse_first_edge = -1;
+  longint      trigger_edge = -1;
+  longint      first_close_edge = -1;
+  bit          pulse_open = 1'b0;
+  int          first_beat_reports = 0;
   int          pulse_beats = 0;
   real         window_start_ns = -1.0;
   real         window_end_ns = -1.0;
@@ -180,6 +184,10 @@ module pahrump_demod_tb;
     if (checking) begin
       if (drive_close && !core_noise) close_edges.push_back(edge_count);
       if (m_axis_tvalid) check_beat();
+      if (drive_trigger && drive_valid && !core_noise && !pulse_open) begin
+        trigger_edge = edge_count;
+        pulse_open = 1'b1;
+      end
     end
   end
 
@@ -207,6 +215,8 @@ module pahrump_demod_tb;
                        edge_count, beat_index, want[42:32], latency, LATENCY));
       if (latency < latency_min) latency_min = latency;
       if (latency > latency_max) latency_max = latency;
+      if (pulse_beats == 0) first_close_edge = close_edge;
+      report_first_beat(close_edge);
     end
     if (pulse_beats == 0) pulse_first_edge = edge_count;
     pulse_beats++;
@@ -218,8 +228,20 @@ module pahrump_demod_tb;
         throughput_seen = 1'b1;
       end
       pulse_beats = 0;
+      pulse_open = 1'b0;
     end
     beat_index++;
+  endtask
+
+  // Trigger to first beat of the sustained workload, for the integration
+  // notes. It runs at full adc_valid without stray triggers, so K is the
+  // spacing of the first two bin closes.
+  task automatic report_first_beat(longint close_edge);
+    if (test_name != "workload" || pulse_beats != 1 || trigger_edge < 0 || first_beat_reports >= 16) return;
+    $display("first beat: pulse %0d, K = %0d, %0d cycles after its trigger, %0d after its bin closed",
+             m_axis_tdata[63:43], close_edge - first_close_edge, pulse_first_edge - trigger_edge,
+             pulse_first_edge - first_close_edge);
+    first_beat_reports++;
   endtask
 
   // No beat in core reset, tlast only with a beat, tdata held between beats.
