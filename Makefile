@@ -136,8 +136,15 @@ check-layout: finish
 	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds -r flow/check_layout.py
 
 layout-picture: eco
-	klayout -zz -rd gds=$(ECO_RESULTS)/6_final.gds -rd layers=$(ORFS_FLOW)/platforms/ihp-sg13g2/sg13g2.lyp \
-	  -rd out=doc/layout.png -r flow/layout_picture.py
+	openroad -python -no_init -threads 1 -exit flow/layout_picture.py $(ECO_RESULTS)/6_final.odb doc/layout.png
+
+# Synthesized cells by unit and what the back end adds, by kind
+.PHONY: cell-census
+cell-census: eco
+	@mkdir -p $(FLOW_WORK)/runs
+	FLOW_RESULTS=$(FLOW_RESULTS) ECO_RESULTS=$(ECO_RESULTS) openroad -no_init -threads 1 -exit flow/cell_census.tcl \
+	  > $(FLOW_WORK)/runs/cell_census.txt
+	@cat $(FLOW_WORK)/runs/cell_census.txt
 
 # Checks
 include checks/checks.mk
@@ -173,6 +180,8 @@ signoff:
 	signoff run signoff/pahrump_demod.toml --out build/signoff/pahrump_demod $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) cell-census || status=1; \
+	$(MAKE) layout-picture || status=1; \
 	exit $$status
 
 # Generated test cases
