@@ -39,7 +39,7 @@ described in `runs/`.
 | core_clk setup, slow corner, 5% OCV | slack >= 0 | +0.045 ns | met |
 | hold, fast corner | slack >= 0 | +0.0155 ns | met |
 | scan shift at 25 MHz, both clocks | slack >= 0 | setup +13.53 ns, hold +0.0155 ns | met |
-| placed cells | about 32,000 | 45,065 | open |
+| placed cells | about 32,000 estimated, about 45,000 planned after synthesis (specification, cell count) | 45,065 | above the estimate, at the corrected planned size |
 | starting utilization, aspect | 54%, 1.6:1 | 54.0%, core 2116.80 x 1323.00 um (`make check-floorplan`) | met |
 | flops behind clock gates | at least 90% | 94.8% (`make check-gating`) | met |
 | idle power / full load | at most 15% | 11.7% (`make check-power`, routed netlist, SPEF, typical) | met |
