@@ -113,18 +113,25 @@ eco: finish
 	@cat $(FLOW_WORK)/runs/eco.txt
 
 # Hand-off views
-# Each corner's timing model is written in a session of its own.
+# Each corner's timing model is written in a session of its own. Each mode's
+# SDC is written from the routed block with its tree built, as plain SDC that
+# reads without this checkout.
 VIEWS := $(CURDIR)/build/views
 .PHONY: views
 views: eco
 	@mkdir -p $(VIEWS)
+	rm -f $(VIEWS)/*.sdc
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/pahrump_demod.gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/pahrump_demod.v
-	cp constraints/pahrump_demod.sdc constraints/pahrump_demod.func.sdc constraints/pahrump_demod.shift.sdc $(VIEWS)/
 	for corner in slow fast; do \
 	  FLOW_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner \
 	    openroad -no_init -threads 4 -exit flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  FLOW_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(VIEWS) VIEW_MODE=$$mode \
+	    openroad -no_init -threads 4 -exit flow/views_sdc.tcl > $(VIEWS)/views_sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS)/views_sdc_$$mode.log; exit 1; }; \
 	done
 	ls -l $(VIEWS)
 

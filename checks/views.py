@@ -8,6 +8,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 DESIGN = "pahrump_demod"
+MODES = ("func", "shift")
+
+sys.path.insert(0, str(ROOT / "flow"))
+import pin_order  # noqa: E402
 
 # Signal pins may only be drawn on these layers
 PIN_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
@@ -171,6 +175,201 @@ def read_spef_ports(path):
     return design, ports
 
 
+def tcl_commands(text, line=1):
+    """Commands of a Tcl script as (line, words), each word as written."""
+    commands = []
+    words = []
+    word = ""
+    start = line
+    position = 0
+    braces = 0
+    brackets = 0
+    quoted = False
+    comment = False
+    while position < len(text):
+        char = text[position]
+        if comment:
+            if char == "\n":
+                comment = False
+                line += 1
+            position += 1
+            continue
+        if char == "\\" and position + 1 < len(text):
+            if text[position + 1] == "\n":
+                line += 1
+                if braces or brackets or quoted:
+                    word += char + "\n"
+                elif word:
+                    words.append(word)
+                    word = ""
+            else:
+                word += text[position:position + 2]
+            position += 2
+            continue
+        if char == "\n":
+            line += 1
+        if braces:
+            braces += {"{": 1, "}": -1}.get(char, 0)
+            word += char
+        elif brackets:
+            brackets += {"[": 1, "]": -1}.get(char, 0)
+            word += char
+        elif quoted:
+            quoted = char != '"'
+            word += char
+            if char == "[":
+                brackets = 1
+        elif char == "#" and not words and not word:
+            comment = True
+        elif char in "\n;":
+            if word:
+                words.append(word)
+                word = ""
+            if words:
+                commands.append((start, words))
+                words = []
+        elif char in " \t\r":
+            if word:
+                words.append(word)
+                word = ""
+        else:
+            if not words and not word:
+                start = line
+            if char == "{":
+                braces = 1
+            elif char == "[":
+                brackets = 1
+            elif char == '"':
+                quoted = True
+            word += char
+        position += 1
+    if word:
+        words.append(word)
+    if words:
+        commands.append((start, words))
+    return commands
+
+
+def bracketed(word):
+    """Scripts of the commands substituted in a word, outside its braces."""
+    scripts = []
+    depth = 0
+    braces = 0
+    begin = None
+    for index, char in enumerate(word):
+        if braces:
+            braces += {"{": 1, "}": -1}.get(char, 0)
+        elif char == "{" and depth == 0:
+            braces = 1
+        elif char == "[":
+            depth += 1
+            if depth == 1:
+                begin = index + 1
+        elif char == "]" and depth:
+            depth -= 1
+            if depth == 0:
+                scripts.append(word[begin:index])
+    return scripts
+
+
+def unbraced(word):
+    """The parts of a word that Tcl substitutes, that is outside braces."""
+    out = []
+    braces = 0
+    for char in word:
+        if char == "{":
+            braces += 1
+        elif char == "}" and braces:
+            braces -= 1
+        elif not braces:
+            out.append(char)
+    return "".join(out)
+
+
+# Commands that reach another file or the session that reads the SDC
+FILE_COMMANDS = {"source", "include", "open", "exec", "load", "package", "glob"}
+SESSION_COMMANDS = {"file", "info", "cd", "pwd", "namespace", "interp", "uplevel", "eval", "array", "dict"}
+SDC_COMMAND = re.compile(r"(set_\w+|get_\w+|all_\w+|create_\w+|current_\w+|remove_\w+|group_path|reset_path|list)")
+
+
+# Absolute paths, and relative ones that climb out with ..
+# The slash comes first in the pattern so that the SPEF files scan quickly.
+OUTSIDE_PATH = re.compile(r"(?P<absolute>/(?<![\w\])$*/\\:.-]/)[\w.~+-])|\.\./|/\.\.")
+DELIMITERS = set(" \t\r\n\"'{}()[];,")
+
+
+def outside_paths(text):
+    """(position, path) of each path outside the views folder in a text."""
+    found = []
+    end = 0
+    for match in OUTSIDE_PATH.finditer(text):
+        if match.start() < end:
+            continue
+        start = match.start()
+        if not match.group("absolute"):
+            while start > 0 and text[start - 1] not in DELIMITERS:
+                start -= 1
+        end = match.end()
+        while end < len(text) and text[end] not in DELIMITERS:
+            end += 1
+        path = text[start:end]
+        if match.group("absolute") or re.search(r"(^|/)\.\.(/|$)", path):
+            found.append((start, path))
+    return found
+
+
+def sdc_problems(path):
+    """Ways in which a hand-off SDC fails to stand alone."""
+    problems = []
+
+    def walk(script, line):
+        for start, words in tcl_commands(script, line):
+            command = unbraced(words[0])
+            if command in FILE_COMMANDS or re.match(r"(read|write)_", command):
+                problems.append(f"{path.name} line {start}: {command} reads another file, "
+                                f"so the view does not stand alone")
+            elif command in SESSION_COMMANDS:
+                problems.append(f"{path.name} line {start}: {command} looks at the files or the session, "
+                                f"so the view does not stand alone")
+            elif not SDC_COMMAND.fullmatch(command):
+                problems.append(f"{path.name} line {start}: {command} is not an SDC command")
+            for word in words:
+                plain = unbraced(word)
+                if "$" in plain:
+                    problems.append(f"{path.name} line {start}: {word} holds a variable that is not resolved")
+                for _, outside in outside_paths(word):
+                    problems.append(f"{path.name} line {start}: names {outside}, outside the views folder")
+                for inner in bracketed(word):
+                    walk(inner, start)
+
+    walk(path.read_text(), 1)
+    return list(dict.fromkeys(problems))
+
+
+def text_view_problems(path):
+    """Includes and outside paths in a Liberty, LEF, Verilog or SPEF view."""
+    problems = []
+    text = path.read_text(errors="replace")
+    for match in re.finditer(r"^\s*(include_file\s*\(.*|`include\b.*|INCLUDE\b.*)$|\$readmem\w*\s*\(.*$", text, re.M):
+        number = text.count("\n", 0, match.start()) + 1
+        problems.append(f"{path.name} line {number}: {match.group(0).strip()[:60]} reads another file, "
+                        f"so the view does not stand alone")
+    for position, outside in outside_paths(text):
+        number = text.count("\n", 0, position) + 1
+        problems.append(f"{path.name} line {number}: names {outside}, outside the views folder")
+    return problems
+
+
+def sdc_ports(path):
+    """Port names that an SDC gives to get_ports, wildcards aside."""
+    names = set()
+    for match in re.finditer(r"get_ports\s+(\{[^}]*\}|\S+)", path.read_text()):
+        for name in match.group(1).strip("{}").split():
+            if not any(char in name for char in "*?"):
+                names.add(name.strip('"\\'))
+    return names
+
+
 def gds_bbox(path):
     import klayout.db as kdb
 
@@ -186,8 +385,10 @@ def gds_bbox(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("views", nargs="?", default=str(ROOT / "build/views"))
+    parser.add_argument("--doc", default=str(ROOT / "doc"), help="the documents, with pin_order.rst")
     args = parser.parse_args()
     views = Path(args.views)
+    doc = Path(args.doc)
     failures = []
 
     def check(condition, message):
@@ -203,7 +404,8 @@ def main():
         "fast": views / f"{DESIGN}_fast.lib",
         "slow_spef": views / f"{DESIGN}_slow.spef",
         "fast_spef": views / f"{DESIGN}_fast.spef",
-        "sdc": views / f"{DESIGN}.sdc",
+        "func_sdc": views / f"{DESIGN}.func.sdc",
+        "shift_sdc": views / f"{DESIGN}.shift.sdc",
     }
     missing = [str(path) for path in files.values() if not path.is_file()]
     if missing:
@@ -311,6 +513,43 @@ def main():
                       f"fast view is not faster: {name} {timing_type} {table} {fast_value} ns against {slow_value} ns slow")
     check(compared > 0, "no delay arc was compared between the corners")
 
+    # Every view stands alone
+    # The chip reads the views without this checkout, so no view may read
+    # another file or name a path outside the views folder. The mode SDCs
+    # must be written with every value resolved.
+    stand_alone = 0
+    for path in sorted(views.iterdir()):
+        if path.suffix == ".sdc":
+            problems = sdc_problems(path)
+        elif path.suffix in (".lib", ".lef", ".v", ".spef"):
+            problems = text_view_problems(path)
+        else:
+            continue
+        stand_alone += 1
+        for problem in problems:
+            check(False, problem)
+    for mode in MODES:
+        unknown = sdc_ports(files[f"{mode}_sdc"]) - set(netlist_ports)
+        check(not unknown, f"{mode} SDC names ports that the netlist lacks: {sorted(unknown)[:8]}")
+
+    # Pin order in the integration notes
+    pin_doc = doc / "pin_order.rst"
+    try:
+        expected = pin_order.render(files["lef"].read_text()).splitlines()
+    except ValueError as error:
+        expected = None
+        check(False, f"no pin order from the LEF: {error}")
+    if expected is not None and check(pin_doc.is_file(), f"{pin_doc} is missing"):
+        written = pin_doc.read_text().splitlines()
+        number = next((number for number, (line, wanted) in enumerate(zip(written, expected), 1) if line != wanted),
+                      None)
+        if number is None and len(written) != len(expected):
+            number = min(len(written), len(expected)) + 1
+        if number is not None:
+            line = written[number - 1] if number <= len(written) else "(end of file)"
+            check(False, f"{pin_doc} differs from the LEF at line {number}: {line.strip()!r}; "
+                         f"python3 flow/pin_order.py rewrites it")
+
     ports = len(netlist_ports)
     if failures:
         for message in failures[:40]:
@@ -320,7 +559,8 @@ def main():
         print(f"views: FAIL, {len(failures)} problems in {ports} ports")
         return 1
     print(f"views: PASS, {ports} ports agree in LEF, netlist, both Liberty models and both SPEF files; "
-          f"outline {width} x {height} um in LEF, GDS and Liberty; {compared} delay tables faster at the fast corner")
+          f"outline {width} x {height} um in LEF, GDS and Liberty; {compared} delay tables faster at the fast corner; "
+          f"{stand_alone} views read no other file; pin order in {pin_doc.name} as the LEF gives it")
     return 0
 
 

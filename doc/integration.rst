@@ -24,12 +24,19 @@ Liberty      timing models of the block at the slow corner (1.08 V, 125 C) and
 netlist      final Verilog netlist, with the scan chains stitched
 SPEF         parasitics extracted from the routed block
 SDC          constraints of the functional mode (``func``) and of scan shift
-             (``shift``)
+             (``shift``), written from the routed block
 ===========  ==================================================================
 
 ``make views`` writes them to ``build/views``, each Liberty view in an
 OpenROAD session with only its own corner loaded, and ``make check-views``
-holds them to one port list and one outline. The timing models are written
+holds them to one port list and one outline. Each mode's SDC is written by OpenSTA from the routed block with
+its clock tree built, so every value is resolved, each port budget counts
+from a register clock pin inside the block, and the file reads without
+this repository. That SDC serves block-level timing with the netlist and
+SPEF. Written SDC carries no comments, so the reason for each timing
+exception is given in ``constraints/pahrump_demod.sdc``. ``make
+check-views`` fails when a view reads or names a file outside the views
+folder. The timing models are written
 without the SDC's driving cells, so the chip's own drivers apply. Each
 input pin's ANTENNAGATEAREA is the gate area of the cells that it drives
 inside the block, and each output's ANTENNADIFFAREA that of its driver, so
@@ -53,10 +60,19 @@ ports                                      edge    place
 ``ring_*``, ``scan_*``                     south   western part of the edge
 =========================================  ======  ============================
 
-The flow writes the pin order along each edge, and the LEF is the
-reference for it. Signals use Metal1 to Metal5 and TopMetal1, and the block
-draws nothing on TopMetal2, so chip routing and the chip grid can cross it
-on TopMetal2.
+Signals use Metal1 to Metal5 and TopMetal1, and the block draws nothing on
+TopMetal2, so chip routing and the chip grid can cross it on TopMetal2.
+
+The tables below give the pin order along each edge, as the LEF places the
+pins. The framer routes to the east edge and the ADC back end to the west
+edge. Each offset runs from the block's origin at its lower left corner to
+the center of the pin along the edge, that is y on the west and east edges
+and x on the south edge. A bus whose bits follow one another at one pitch
+is a single row, named from the bit at its first offset to the bit at its
+last (``m_axis_tdata[0:63]`` has bit 0 at the first offset and bit 63 at the
+last). ``make check-views`` fails when the tables and the LEF differ.
+
+.. include:: pin_order.rst
 
 Clocks and resets
 -----------------

@@ -139,4 +139,18 @@ name = "fast_view_from_slow"
 build = "cp build/views/pahrump_demod_slow.lib build/views/pahrump_demod_fast.lib"
 command = "/opt/eda/bin/python3 checks/views.py build/views"
 says = "fast view is not faster"
-needs = ["build/views/pahrump_demod.lef", "build/views/pahrump_demod.gds", "build/views/pahrump_demod.v", "build/views/pahrump_demod_slow.lib", "build/views/pahrump_demod_fast.lib", "build/views/pahrump_demod_slow.spef", "build/views/pahrump_demod_fast.spef", "build/views/pahrump_demod.sdc"]
+needs = ["build/views/pahrump_demod.lef", "build/views/pahrump_demod.gds", "build/views/pahrump_demod.v", "build/views/pahrump_demod_slow.lib", "build/views/pahrump_demod_fast.lib", "build/views/pahrump_demod_slow.spef", "build/views/pahrump_demod_fast.spef", "build/views/pahrump_demod.func.sdc", "build/views/pahrump_demod.shift.sdc"]
+
+[[fault]]
+name = "views_sdc_copied"
+build = "cp constraints/pahrump_demod.func.sdc build/views/pahrump_demod.func.sdc"
+command = "/opt/eda/bin/python3 checks/views.py build/views"
+says = "does not stand alone"
+needs = ["build/views/pahrump_demod.lef", "build/views/pahrump_demod.gds", "build/views/pahrump_demod.v", "build/views/pahrump_demod_slow.lib", "build/views/pahrump_demod_fast.lib", "build/views/pahrump_demod_slow.spef", "build/views/pahrump_demod_fast.spef", "build/views/pahrump_demod.func.sdc", "build/views/pahrump_demod.shift.sdc"]
+
+[[fault]]
+name = "pin_order_edited"
+build = "sed -i 's/Metal3/Metal4/' doc/pin_order.rst"
+command = "/opt/eda/bin/python3 checks/views.py build/views"
+says = "differs from the LEF"
+needs = ["build/views/pahrump_demod.lef", "build/views/pahrump_demod.gds", "build/views/pahrump_demod.v", "build/views/pahrump_demod_slow.lib", "build/views/pahrump_demod_fast.lib", "build/views/pahrump_demod_slow.spef", "build/views/pahrump_demod_fast.spef", "build/views/pahrump_demod.func.sdc", "build/views/pahrump_demod.shift.sdc"]
