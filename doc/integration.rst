@@ -45,6 +45,46 @@ gives no partial metal areas. The README states whether
 the run that made the views passed sign-off, and gives the power figures
 for idle, K = 4 and full load from the routed netlist.
 
+Timing models
+~~~~~~~~~~~~~
+
+=============================  ======  ========================================
+Liberty view                   mode    corner
+=============================  ======  ========================================
+``pahrump_demod_slow.lib``     func    slow: 1.08 V, 125 C (cells and SRAMs),
+                                       wires 12% above nominal
+``pahrump_demod_fast.lib``     func    fast: 1.32 V, -40 C (cells), -55 C
+                                       (SRAMs), wires 12% below nominal
+=============================  ======  ========================================
+
+Both models are written with the functional constraints. No typical-corner
+model and no scan-shift model are delivered. Shift timing at the chip level
+uses the netlist, the SPEF and the ``shift`` SDC.
+
+Power
+-----
+
+The three figures come from the project's power check (``make
+check-power``) of the release run. It simulates the routed netlist with the
+testbench's stimulus, annotates its switching activity over each run's
+measurement window, and reads the power with the extracted parasitics at the
+typical corner (1.20 V, 25 C). Standard-cell power is the total less the
+SRAM macros' own.
+
+=========================================  ===============  ========  ==================
+workload (testbench run)                   standard cells   SRAMs     share of full load
+=========================================  ===============  ========  ==================
+full load (``test=workload``, K = 1,       59.5 mW          10.2 mW   100%
+2,048 bins at the minimum interval)
+K = 4 (``test=k4``, same pulse length)     26.9 mW          0.8 mW    45.3%
+idle (``test=idle``, clocks running,       7.0 mW           0.0 mW    11.7%
+words arriving, no trigger)
+=========================================  ===============  ========  ==================
+
+The shares are of standard-cell power, against the specification's limits
+of 55% at K = 4 and 15% idle. Idle power is mostly the clock tree above the
+clock gates (5.4 mW of the 7.0 mW).
+
 Placement and pins
 ------------------
 
@@ -120,12 +160,34 @@ tdata bits     content
 
 The latency is 22 ``core_clk`` cycles for every bin and every K. It counts
 from the edge at which the block samples the word that closes a bin from
-``adc_data`` to the edge at which the framer samples that bin's beat. The framer can therefore
-stamp a beat sampled at edge X with the time of edge X - 22. For example,
-with a gate delay of 3 words, K = 1 and full valid, the beat of bin 0 is
-sampled 25 edges after the trigger word. This holds when the framer
-samples ``m_axis_*`` with its own registers on ``core_clk``. A register
-stage or a clock crossing on the chip adds to it.
+``adc_data`` to the edge at which the framer samples that bin's beat. The
+framer can therefore stamp a beat sampled at edge X with the time of edge
+X - 22. This holds when the framer samples ``m_axis_*`` with its own
+registers on ``core_clk``. A register stage or a clock crossing on the chip
+adds to it.
+
+The testbench measures the latency of every beat it checks and fails on
+any other value. In the release run every beat of every test came 22
+cycles after its closing word (``bench_latency_cycles`` 22 and
+``bench_latency_spread_cycles`` 0 in the sign-off command's bench check),
+and the sustained workload covers K = 1, 2, 4 and 8.
+
+With the trigger word as word 0, a gate delay of D words and full
+``adc_valid``, bin 0 closes on word D + K - 1, so its beat is sampled
+D + K + 21 edges after the trigger word. The workload's pulses give:
+
+====  ====  ====================================  =============================
+K     D     trigger to first beat (cycles)        closing word to beat (cycles)
+====  ====  ====================================  =============================
+1     3     25                                    22
+2     5     28                                    22
+4     5     30                                    22
+8     5     34                                    22
+====  ====  ====================================  =============================
+
+The testbench prints these lines (``first beat: pulse P, K = ...``) in its
+``test=workload`` run. Bin b closes K words after bin b - 1, so its beat
+comes b * K cycles after the first at full valid.
 
 Configuration ring
 ------------------
@@ -182,5 +244,27 @@ both clocks run at 25 MHz. With ``scan_mode`` high every clock gate is
 open, the internal resets follow ``core_rst_n`` and ``ring_rst_n``
 directly, and every SRAM enable is held low so shifting never writes a
 memory. The SRAMs themselves are not covered by scan, and their BIST
-inputs are tied off inside the block. The netlist gives the length of each
-chain.
+inputs are tied off inside the block.
+
+The scan shift simulation of the release run (``make check-scan`` on the
+final netlist) traced and shifted every chain:
+
+=====  ===============  ================  ============  =====
+chain  input            output            clock         flops
+=====  ===============  ================  ============  =====
+0      ``scan_in[0]``   ``scan_out[0]``   ``core_clk``  521
+1      ``scan_in[1]``   ``scan_out[1]``   ``core_clk``  522
+2      ``scan_in[2]``   ``scan_out[2]``   ``core_clk``  522
+3      ``scan_in[3]``   ``scan_out[3]``   ``core_clk``  522
+4      ``scan_in[4]``   ``scan_out[4]``   ``core_clk``  521
+5      ``scan_in[5]``   ``scan_out[5]``   ``core_clk``  522
+6      ``scan_in[6]``   ``scan_out[6]``   ``core_clk``  522
+7      ``scan_in[7]``   ``scan_out[7]``   ``core_clk``  522
+8      ``scan_in[8]``   ``scan_out[8]``   ``ring_clk``  148
+=====  ===============  ================  ============  =====
+
+The 4,322 scan flops are every flop of the block. All chains shift
+together, so a pattern takes 522 shift cycles, the longest chain, and one
+capture cycle. Loading one pattern while the previous one unloads, a test
+of P patterns takes about 523 P + 522 cycles at 25 MHz, or 21 us per
+pattern.
