@@ -143,7 +143,9 @@ polynomial x^31 + x^28 + 1. One step is x = {x[29:0], x[30] ^ x[27]}. A core
 reset sets x to 1. For every bin that closes, in any mode, x first advances
 by 20 steps, and the update of that bin then uses u_I = x[g-1:0] and
 u_Q = x[g+9:10]. The 20 new bits are each the XOR of two older bits, so the
-advance is one level of logic.
+advance is one level of logic. For a few million steps after the reset the
+register gives too few ones, which adds to the phase walk at high g (see
+Phase walk below).
 
 Then e' is renormalized downward, with m the larger of ``|e'_I|`` and
 ``|e'_Q|``:
@@ -238,22 +240,129 @@ bin level   ``|v|``        angle error with p, rms
 -40 dB      164            82 LSB
 ==========  =============  ==========================
 
+Phase walk
+^^^^^^^^^^
+
 The offset estimate keeps 16 bits, and each dithered step leaves an error
 of up to about half an LSB in e that e keeps for about 2^g pulses. The
-unwrap integrates it, so the phase takes a random walk against an exact
-exponential average. For 32 bins of ``|v|`` = 4,000 with noise of 40 LSB
-per component:
+unwrap integrates the angle of that error, so the phase walks away from an
+exact exponential average of the same products. This walk is the largest
+error of the block at high g. Removing it needs about g fraction bits in e,
+which the 64-bit word does not have, so the system software has to allow
+for it.
 
-======  ==============  ==============  ==============
-g       1,000 pulses    10,000 pulses   20,000 pulses
-======  ==============  ==============  ==============
-4       0.007 rad       0.030 rad       0.036 rad
-7       0.067 rad       0.26 rad        0.32 rad
-10      0.37 rad        2.3 rad         3.7 rad
-======  ==============  ==============  ==============
+The table gives the rms walk in radians after 1,000 and after 10,000
+tracked pulses from a core reset, for the block as built. Each figure is
+the mean over 10 runs (seeds 1 to 10) of the rms over 32 bins of the
+unwrapped phase less a floating-point exponential average of the same
+integer products. Every bin has ``|v|`` = 4,000 and a constant differential
+phase, uniform in +-0.5 rad per pulse, to which 1e-6 rad is added on every
+pulse as a slow drift of the offset. The SNR is ``|v|^2 / (2 sigma^2)``
+for complex noise of sigma per component. The figure of one run scatters
+by up to 18% (one standard deviation), so the mean of ten is good to about
+6%.
 
-This walk is the largest error of the block at high g. Removing it needs
-about g fraction bits in e, which the 64-bit word does not have.
+======  ============  ============  ============  ============  ============
+g       20 dB         30 dB         40 dB         50 dB         no noise
+======  ============  ============  ============  ============  ============
+4       0.016 / 0.05  0.013 / 0.05  0.008 / 0.03  0.008 / 0.03  0.008 / 0.03
+5       0.032 / 0.09  0.026 / 0.07  0.017 / 0.05  0.017 / 0.05  0.016 / 0.05
+6       0.095 / 0.25  0.073 / 0.20  0.045 / 0.12  0.047 / 0.12  0.039 / 0.09
+7       0.123 / 0.37  0.106 / 0.32  0.061 / 0.19  0.067 / 0.20  0.049 / 0.12
+8       0.191 / 0.88  0.169 / 0.76  0.102 / 0.41  0.102 / 0.43  0.059 / 0.17
+9       0.309 / 1.38  0.235 / 1.20  0.162 / 0.71  0.142 / 0.61  0.069 / 0.29
+10      0.668 / 3.48  0.502 / 2.94  0.342 / 1.66  0.203 / 1.05  0.067 / 0.54
+======  ============  ============  ============  ============  ============
+
+Once the pulse count T is well above 2^g, the walk grows about as the
+square root of T. It grows with the noise for two reasons. Without noise, diff
+repeats from pulse to pulse and many steps come out nearly exact, while
+noise spreads diff over the whole dither range. A noisy bin also needs the
+next exponent for its product now and then. The alignment lifts e to it,
+and e can then stay between 2^13 and 2^14 instead of near 2^15, because
+it only falls back when it drops below 2^13. Its quantization is then
+relatively up to twice as coarse, which matches the step from 40 dB to
+20 dB in the table.
+
+At high g and with few bins per pulse, part of the walk in the table comes
+from the dither register rather than from the width of e. The register is
+reset to 1 and has only two feedback taps, so ones spread through it
+slowly. Only 22% of its new bits are ones in steps 256 to 511, 44% in
+steps 4,096 to 8,191 and 49.87% in steps 2^20 to 2^21. The shortfall is
+uneven. It falls mostly on certain positions of each 20-bit draw (x[19],
+x[15], x[11], x[7] and x[3]) and more on some steps than on others. A bin
+takes its draw 20N steps after its draw of the previous pulse, and for bin
+counts such as 16, 31, 32 and 64 it meets the same short steps pulse after
+pulse. At g = 10 with 32 bins, the mean of u_Q = x[19:10] over the first
+1,000 pulses lies 25 LSB rms away from 511.5 over the bins (random bits
+give 9 LSB), and 105 LSB low in the worst bin. The estimate settles that
+far from a, and the unwrap integrates the constant angle that this leaves.
+
+We found the cause by replacing one part of the dither at a time with
+independent random numbers. The figures are rms walks in radians after
+1,000 / 10,000 pulses, with 32 bins at 40 dB, averaged over 10 runs as
+above:
+
+====================================  =============  =============
+dither                                g = 10         g = 7
+====================================  =============  =============
+register reset to 1 (the RTL)         0.342 / 1.658  0.061 / 0.192
+independent u_I and u_Q               0.176 / 1.216  0.045 / 0.154
+u_Q independent                       0.166 / 1.181  0.052 / 0.167
+u_I independent                       0.338 / 1.654  0.059 / 0.189
+draws dealt to the bins at random     0.345 / 1.643  0.066 / 0.181
+pulses taken in a random order        0.169 / 1.557  0.048 / 0.195
+top half of the bits independent      0.174 / 1.215  0.048 / 0.151
+bottom half of the bits independent   0.338 / 1.644  0.060 / 0.183
+31 steps per bin instead of 20        0.254 / 1.358  0.054 / 0.148
+register reset to 0x2545F491          0.166 / 1.273  0.051 / 0.161
+register started at random            0.166 / 1.166  0.043 / 0.167
+====================================  =============  =============
+
+So the excess lies in the top bits of u_Q and in the register's start.
+Sharing between I and Q plays no part, since u_I and u_Q never share a bit,
+and neither do neighbouring bins, since the walk of a bin depends only on
+its own draws. Taking the pulses in a random order helps at 1,000 pulses
+but not at 10,000, because each bin keeps the same bias in sum, so this is
+a bias that lasts for thousands of pulses and not a correlation between
+successive pulses. The register's period, 2^31 - 1, is prime and aliases
+with no bin count. How much a bin count suffers depends on 20N. At g = 10
+after 10,000 pulses, 16 bins walk 2.11 rad against 1.16 with independent
+dither, 33 bins 1.17 against 1.12 and 2,048 bins 1.21 against 1.17.
+
+The smallest change that reaches the independent figure is the reset
+value of the register, which needs no added logic. Reset to 0x2545F491,
+the excess over the independent figure after 10,000 pulses at g = 10
+falls from up to 0.95 rad (16 bins) to at most 0.14 rad (64 bins) for
+every bin count from 16 to 2,048, which is close to the scatter of a mean
+of ten runs. Every run from reset sees the same fixed sequence, so the
+runs do not average over the dither, while a random start state per run
+gives the independent figure. More steps per bin only pass the short
+stretch in fewer pulses, and no slice of consecutive bits of x avoids the
+short positions. The stretch still comes once per register period,
+2^31 - 1 steps or about 3.4 million pulses of 32 bins, when the register
+passes state 1. At g = 10 and 32 bins it then adds about 1.1 rad rms (the
+quadrature difference of the first two rows) to a walk that has reached
+about 22 rad by that time (1.22 rad scaled by the square root of the
+pulse count). Over the rest of the period the draws are balanced. Of the
+335 windows of 10,000 pulses of 32 bins in one period, only the first
+after state 1 shows a per-bin imbalance of u_Q beyond that of random bits
+(1.75 times what independent draws give, against at most 1.37 in the
+others).
+
+With this reset value the g = 10 row of the table would read 0.343 / 2.68,
+0.261 / 2.37, 0.166 / 1.27, 0.111 / 0.85 and 0.041 / 0.40 rad. The model
+keeps 1 as its default, as the RTL does, and takes the other value as an
+option, ``Demod(dither_reset=DITHER_RESET_BALANCED)``.
+
+These figures come from ``model/walk_study.py``, which runs the tracking
+path of the model over many bins at once with numpy. The check
+``study_path_exact`` in ``model/test_model.py`` holds that path to the
+model bit for bit. Every run is seeded and repeats exactly.
+``python3 model/walk_study.py table`` gives the table against g and SNR
+in about 70 s on four processes (``--dither reset`` for the reset value
+above), ``dither`` the dither and bin-count figures in about 180 s, and
+``period`` the register's own figures in about 14 s.
 
 Memory words
 ------------

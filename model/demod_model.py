@@ -16,6 +16,7 @@ CORDIC_TABLE = [2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860,
 
 MAX_BINS = 2048
 DITHER_RESET = 1
+DITHER_RESET_BALANCED = 0x2545F491
 DITHER_STEPS = 20
 DITHER_MASK = (1 << 31) - 1
 PULSE_COUNT_BITS = 21
@@ -338,7 +339,13 @@ class BinTrace:
 
 
 class Demod:
-    def __init__(self) -> None:
+    def __init__(self, dither_reset: int = DITHER_RESET) -> None:
+        # dither_reset other than DITHER_RESET is a study option the RTL
+        # does not have (model/walk_study.py).
+        if not 0 < dither_reset <= DITHER_MASK:
+            raise ValueError("the dither reset value is a nonzero 31-bit state")
+        self.dither_reset = dither_reset
+
         # SRAM content is undefined at power-up; priming never reads it.
         self.p = [(0, 0)] * MAX_BINS
         self.e = [(0, 0)] * MAX_BINS
@@ -348,7 +355,7 @@ class Demod:
 
     def reset_core(self) -> None:
         self.pulse_count = 0
-        self.dither_state = DITHER_RESET
+        self.dither_state = self.dither_reset
         self.next_mode = PRIMING
         self.mode = None
         self.config = Config()

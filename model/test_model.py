@@ -733,6 +733,73 @@ def cordic_accuracy():
     return ok, f"max {worst:.3f} LSB, rms {rms:.3f} LSB, wrong exact points {wrong}"
 
 
+# Walk study
+
+def fault_study_rounds_down():
+    import walk_study
+    return patched(walk_study, "rnd",
+                   lambda x, shift: (x + ((1 << shift) >> 1) - (shift > 0)) >> shift)
+
+
+def fault_study_dither_slice():
+    import walk_study
+    original = walk_study.lfsr_draws.__wrapped__
+
+    def lfsr_draws(bins, pulses, g, reset=dm.DITHER_RESET, steps=dm.DITHER_STEPS):
+        u_i, u_q = original(bins, pulses, g, reset, steps)
+        return u_q, u_i
+    return patched(walk_study, "lfsr_draws", lfsr_draws)
+
+
+@check(fault_study_rounds_down, fault_study_dither_slice)
+def study_path_exact():
+    """walk_study's many-bin tracking path and dither match the model bit for bit."""
+    import numpy as np
+    import walk_study as ws
+
+    bins = 12
+    pulses = 300
+    exponents = set()
+    zeros = 0
+    wrong = []
+    for g, reset, sigma, fading, seed in ((4, dm.DITHER_RESET, 40.0, False, 1),
+                                           (10, dm.DITHER_RESET, 4.0, False, 2),
+                                           (7, dm.DITHER_RESET_BALANCED, 300.0, True, 3),
+                                           (5, dm.DITHER_RESET, 0.0, True, 4)):
+        generator = np.random.default_rng(seed)
+        cfg = dm.Config(gate_delay=3, bins=bins, offset_gain=g)
+        demod = dm.Demod(dither_reset=reset)
+        state = ws.Bins(bins)
+        u_i, u_q = ws.lfsr_draws(bins, pulses, g, reset)
+        phases = generator.uniform(-math.pi, math.pi, bins)
+        differentials = generator.uniform(-0.5, 0.5, bins)
+        for pulse in range(pulses):
+            phases += differentials
+            # a slow fade of up to 80 dB moves the exponents and zeroes some products
+            level = 10 ** (-2 * (1 + math.sin(pulse / 15))) if fading else 1.0
+            amplitudes = 4000 * level * generator.uniform(0.2, 1.0, bins)
+            noise = generator.standard_normal(bins) + 1j * generator.standard_normal(bins)
+            value = amplitudes * np.exp(1j * phases) + sigma * noise
+            v_i = ws.sat(np.round(value.real).astype(np.int64), 16)
+            v_q = ws.sat(np.round(value.imag).astype(np.int64), 16)
+            beats = demod.pulse_from_values(cfg, list(zip(v_i.tolist(), v_q.tolist())))
+            state.pulse(demod.mode, v_i, v_q, g, u_i[pulse], u_q[pulse])
+
+            expected = ([dm.tdata_phase(beat) for beat in beats],
+                        [e for e, _ in demod.e[:bins]], [e for _, e in demod.e[:bins]],
+                        demod.s[:bins],
+                        [dm.dither_values(trace.dither, g) for trace in demod.trace])
+            got = (state.phase.tolist(), state.e_i.tolist(), state.e_q.tolist(), state.s.tolist(),
+                   list(zip(u_i[pulse].tolist(), u_q[pulse].tolist())))
+            if expected != got:
+                wrong.append((g, pulse))
+                break
+            exponents.update(demod.s[:bins])
+            zeros += sum(trace.zero for trace in demod.trace)
+    return not wrong, (f"4 runs of {pulses} pulses of {bins} bins, exponents {sorted(exponents)}, "
+                       f"{zeros} zero r, first mismatch (g, pulse): {wrong[:1]}")
+
+
 def main():
     passed = 0
     failed = 0
