@@ -82,7 +82,8 @@ finish: route
 	$(call stage_figures,6_final)
 
 # Timing and antenna ECO on the final layout
-# Three repair rounds and a targeted round, each in a session of its own. The
+# Three repair rounds and a targeted round, each in a session of its own,
+# then decap cells in the fill wherever no routed Metal1 comes near them. The
 # targeted round sizes drivers near their capacitance limit and delays the
 # clock of registers that still miss setup. The results go to a flow
 # variant of their own, eco, and its GDS is streamed by the flow from the DEF
@@ -90,7 +91,7 @@ finish: route
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pahrump_demod/eco
 ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/pahrump_demod/eco
 ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/pahrump_demod/eco
-ECO_INPUTS = flow/eco.tcl flow/extract_corners.tcl flow/fastroute.tcl constraints/pahrump_demod.sdc
+ECO_INPUTS = flow/eco.tcl flow/decap.tcl flow/extract_corners.tcl flow/fastroute.tcl constraints/pahrump_demod.sdc
 
 ECO_ROUNDS = 1 2 3 4
 
@@ -107,6 +108,9 @@ eco: finish
 	      FLOW_WORK=$(FLOW_WORK) openroad -no_init -threads 8 -exit flow/eco.tcl > $(ECO_LOGS)/eco$$round.log 2>&1 \
 	      || { tail -20 $(ECO_LOGS)/eco$$round.log; exit 1; }; \
 	  done; \
+	  DECAP_DB_IN=$(ECO_RESULTS)/6_final.odb DECAP_DB_OUT=$(ECO_RESULTS)/6_final.odb \
+	    DECAP_DEF_OUT=$(ECO_RESULTS)/6_final.def openroad -no_init -threads 4 -exit flow/decap.tcl \
+	    > $(ECO_LOGS)/decap.log 2>&1 || { tail -20 $(ECO_LOGS)/decap.log; exit 1; }; \
 	  $(ORFS) FLOW_VARIANT=eco do-gds; \
 	  echo "$$digest" > $(STAMPS)/eco; \
 	fi

@@ -17,5 +17,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_detail_route.tcl
 
 # Fill
-# Plain fill only, because the kit's decap cells break M1.b beside some cells.
+# Plain fill here and in each ECO round. The decaps go in once, after the
+# last ECO round, where flow/decap.tcl keeps them clear of routed Metal1.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
