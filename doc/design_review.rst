@@ -209,8 +209,9 @@ run with ``python3 model/test_model.py``.
        model). The rest needs fraction bits in e that the 64-bit word
        does not have, so it stays open with its figure in the
        specification.
-     - model figure (e) in ``model/figures.py``; open item
-       ``offset_walk`` in ``signoff/pending``
+     - model figure (e) in ``model/figures.py``, and the walk against
+       g and SNR from ``python3 model/walk_study.py table`` in the
+       specification; open item ``offset_walk`` in ``signoff/pending``
    * - DR-18
      - a clipped whenever the bin grew faster than the exponent could
        follow, because s only rose once e had averaged past 2^14. A step
