@@ -123,7 +123,9 @@ module memory_core #(
 endmodule
 
 module mutant_miter #(
-  parameter bit FREE_FRONTEND = 1'b0
+  parameter bit FREE_FRONTEND = 1'b0,
+  parameter int INVARIANTS = 0,
+  parameter bit RESET_GUARD = 1'b0
 ) (
   input logic              clk,
   input logic              core_rst_n,
@@ -359,6 +361,124 @@ module mutant_miter #(
         assert (gold.phase_ram_address[lane] == mutant.phase_ram_address[lane]);
         if (gold.phase_ram_address[lane] == tracked_address)
           assert (gold.phase_ram_tracked[lane] == mutant.phase_ram_tracked[lane]);
+      end
+    end
+  end
+
+
+  // Pulse schedule of the first copy
+  // Every close in flight keeps the pulse busy until its beat, and the valid
+  // bits downstream of the control follow close_pipe exactly.
+  if (INVARIANTS != 0) begin : g_schedule
+    always_comb begin
+      assert (!gold.g_gold.u_ctrl.in_words || gold.g_gold.u_ctrl.busy);
+      for (int j = 1; j <= 18; j++) begin
+        if (gold.g_gold.u_ctrl.close_pipe[j] && !gold.g_gold.u_ctrl.in_words)
+          assert (gold.g_gold.u_ctrl.busy && gold.g_gold.u_ctrl.drain_left >= 5'(22 - j));
+      end
+      if (gold.g_gold.u_ctrl.bin_word_pipe[1]) assert (u_frontend.stage1_valid);
+      if (gold.g_gold.u_ctrl.bin_word_pipe[2]) assert (u_frontend.stage2_valid);
+      if (gold.g_gold.u_ctrl.bin_word_pipe[3]) assert (u_frontend.z_valid);
+      assert (gold.u_binavg.v_valid == gold.g_gold.u_ctrl.close_pipe[4]);
+      assert (u_diffrot.valid5 == gold.g_gold.u_ctrl.close_pipe[5]);
+      assert (u_diffrot.valid6 == gold.g_gold.u_ctrl.close_pipe[6]);
+      assert (u_diffrot.valid7 == gold.g_gold.u_ctrl.close_pipe[7]);
+      assert (u_diffrot.valid8 == gold.g_gold.u_ctrl.close_pipe[8]);
+      assert (u_diffrot.valid9 == gold.g_gold.u_ctrl.close_pipe[9]);
+      assert (u_diffrot.valid10 == gold.g_gold.u_ctrl.close_pipe[10]);
+      for (int i = 0; i <= 7; i++) begin
+        assert (u_atan.valid[i] == gold.g_gold.u_ctrl.close_pipe[11 + i]);
+      end
+      if (u_atan.valid[8] && !gold.g_gold.u_ctrl.in_words)
+        assert (gold.g_gold.u_ctrl.busy && gold.g_gold.u_ctrl.drain_left >= 5'd3);
+      if (next_phase_valid && !gold.g_gold.u_ctrl.in_words)
+        assert (gold.g_gold.u_ctrl.busy && gold.g_gold.u_ctrl.drain_left >= 5'd2);
+    end
+  end
+
+  // Read cursor and word lanes of mutant 102
+  if (INVARIANTS == 102) begin : g_word
+    logic [13:0] schedule_position;
+    logic [13:0] cursor_position;
+    logic [13:0] position_mask;
+
+    // Position of the next word in the pulse, negative in the gate delay
+    assign schedule_position = gold.g_gold.u_ctrl.gate_done
+                               ? (14'(gold.g_gold.u_ctrl.bin_index) << gold.g_gold.u_ctrl.k_log2) + 14'(gold.g_gold.u_ctrl.bin_sub)
+                               : -14'(gold.g_gold.u_ctrl.gate_left);
+    assign cursor_position = (14'(mutant.g_mutant.u_ctrl.read_bin) << gold.g_gold.u_ctrl.k_log2) + 14'(mutant.g_mutant.u_ctrl.read_sub);
+    assign position_mask = (14'd1 << (4'd11 + 4'(gold.g_gold.u_ctrl.k_log2))) - 14'd1;
+
+    always_comb begin
+      if (gold.g_gold.u_ctrl.read_active) begin
+        assert (mutant.g_mutant.u_ctrl.read_active);
+        assert (mutant.g_mutant.u_ctrl.read_skip == gold.g_gold.u_ctrl.read_skip);
+        assert (mutant.g_mutant.u_ctrl.read_in_bins == gold.g_gold.u_ctrl.read_in_bins);
+        assert (mutant.g_mutant.u_ctrl.read_sub == gold.g_gold.u_ctrl.read_sub);
+        assert (mutant.g_mutant.u_ctrl.read_bin == gold.g_gold.u_ctrl.read_bin);
+      end else if (mutant.g_mutant.u_ctrl.read_active) begin
+        assert (mutant.g_mutant.u_ctrl.read_in_bins && gold.g_gold.u_ctrl.read_in_bins);
+        assert (mutant.g_mutant.u_ctrl.read_sub <= gold.g_gold.u_ctrl.k_mask);
+        if (gold.g_gold.u_ctrl.in_words)
+          assert ((gold.g_gold.u_ctrl.gate_done || gold.g_gold.u_ctrl.gate_left <= 17'd3)
+                  && ((cursor_position - schedule_position) & position_mask) == 14'd3);
+      end else begin
+        assert (mutant.g_mutant.u_ctrl.read_in_bins == gold.g_gold.u_ctrl.read_in_bins);
+      end
+      if (gold.g_gold.u_ctrl.read_active && gold.g_gold.u_ctrl.read_in_bins && gold.g_gold.u_ctrl.in_words)
+        assert ((gold.g_gold.u_ctrl.gate_done || gold.g_gold.u_ctrl.gate_left <= 17'd3)
+                && ((cursor_position - schedule_position) & position_mask) == 14'd3);
+      if (gold.g_gold.u_ctrl.lane_word_read != mutant.g_mutant.u_ctrl.lane_word_read)
+        assert (gold.g_gold.u_ctrl.lane_word_read == 4'd0 && !gold.g_gold.u_ctrl.read_active);
+      if (gold.g_gold.u_ctrl.lane_word_read != 4'd0)
+        assert (gold.g_gold.u_ctrl.word_read_address == mutant.g_mutant.u_ctrl.word_read_address);
+    end
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      logic deferred_only;
+      logic written_late;
+
+      always_ff @(posedge clk) begin
+        deferred_only <= mutant.g_lane[lane].u_lane.word_deferred && !gold.g_lane[lane].u_lane.word_deferred;
+      end
+
+      assign written_late = mutant.g_lane[lane].u_lane.word_port_men && mutant.g_lane[lane].u_lane.word_port_wen
+                            && mutant.g_lane[lane].u_lane.word_port_address == tracked_address
+                            && mutant.g_lane[lane].u_lane.word_port_din == gold.word_ram_tracked[lane];
+
+      always_comb begin
+        if (RESET_GUARD && deferred_only) assume (core_rst_n);
+        assert (gold.word_ram_tracked[lane] == mutant.word_ram_tracked[lane] || written_late);
+        if (gold.g_lane[lane].u_lane.word_deferred != mutant.g_lane[lane].u_lane.word_deferred)
+          assert (!gold.g_lane[lane].u_lane.word_deferred && !gold.g_gold.u_ctrl.read_active);
+      end
+    end
+  end
+
+  // Phase lanes of mutant 108
+  // Only a priming pulse makes the copies differ. A phase write that the
+  // mutant deferred lands one cycle after the first copy's, with the same
+  // address and data.
+  if (INVARIANTS == 108) begin : g_phase
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      logic deferred_only;
+      logic written_late;
+
+      always_ff @(posedge clk) begin
+        deferred_only <= mutant.g_lane[lane].u_lane.phase_deferred && !gold.g_lane[lane].u_lane.phase_deferred;
+      end
+
+      assign written_late = mutant.g_lane[lane].u_lane.phase_port_men && mutant.g_lane[lane].u_lane.phase_port_wen
+                            && mutant.g_lane[lane].u_lane.phase_port_address == tracked_address
+                            && mutant.g_lane[lane].u_lane.phase_port_din == gold.phase_ram_tracked[lane];
+
+      always_comb begin
+        if (RESET_GUARD && deferred_only) assume (core_rst_n);
+        assert (gold.phase_ram_tracked[lane] == mutant.phase_ram_tracked[lane] || written_late);
+        if (gold.g_gold.u_ctrl.lane_phase_read != mutant.g_mutant.u_ctrl.lane_phase_read)
+          assert (gold.g_gold.u_ctrl.priming && gold.g_gold.u_ctrl.busy && gold.g_gold.u_ctrl.lane_phase_read == 4'd0);
+        if (gold.g_lane[lane].u_lane.phase_deferred != mutant.g_lane[lane].u_lane.phase_deferred)
+          assert (gold.g_gold.u_ctrl.priming && gold.g_gold.u_ctrl.busy && !gold.g_lane[lane].u_lane.phase_deferred);
       end
     end
   end
