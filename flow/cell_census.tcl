@@ -202,6 +202,7 @@ foreach {kind label} $kinds {
 set placed 0
 set unplaced {}
 set excluded_fill 0
+set excluded_decap 0
 set excluded_other 0
 set macros 0
 set scan_replaced 0
@@ -214,7 +215,9 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![counted $master]} {
-    if {[$master getType] eq "CORE_SPACER"} {
+    if {[string match sg13g2_decap_* [$master getName]]} {
+      incr excluded_decap
+    } elseif {[$master getType] eq "CORE_SPACER"} {
       incr excluded_fill
     } else {
       incr excluded_other
@@ -347,7 +350,7 @@ puts $rule
 puts [format "%-60s  %8s" "placed, without fill, taps, decap and macros" [grouped $placed]]
 puts $rule
 puts ""
-puts "Not counted: [grouped $excluded_fill] fill cells, [grouped $excluded_other] taps and decap, $macros macros."
+puts "Not counted: [grouped $excluded_fill] fill cells, [grouped $excluded_decap] decap cells, [grouped $excluded_other] taps, $macros macros."
 puts "Kept their names: [grouped $scan_replaced] flops replaced by scan flops, [grouped $resized] cells resized."
 if {[llength $others]} {
   puts "Others: [join [lrange $others 0 9] {, }]"

@@ -12,7 +12,7 @@ pahrump_demod,exceptions,12
 pahrump_demod,hold_slack_ns,0.015506
 pahrump_demod,max_delays_ns,48.333
 pahrump_demod,period_ns,8.333
-pahrump_demod,power_mw,52.155
+pahrump_demod,power_mw,52.2153
 pahrump_demod,setup_slack_ns,0.045409
 pahrump_demod,synth_cells,39667
 pahrump_demod,timed_endpoints,18990
