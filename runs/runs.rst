@@ -69,3 +69,13 @@ that decided something is beside this table.
      - 0 (router), 0 antenna nets
      - 45,065
      - 2,800,526
+   * - 06 (``06_clean_run.rst``)
+     - f98c8bc
+     - clean build, four ECO rounds, decaps, GDS, SIGNOFF PASS
+     - +0.045 (sign-off)
+     - 0 (sign-off)
+     - +0.015 (sign-off, fast)
+     - 0
+     - 0 (router, KLayout), 0 antenna nets
+     - 45,065
+     - 2,800,526
