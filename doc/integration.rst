@@ -65,7 +65,7 @@ Power
 -----
 
 The three figures come from the project's power check (``make
-check-power``) of the release run. It simulates the routed netlist with the
+check-power``) of the release run, run 06 at commit ``f98c8bc``. It simulates the routed netlist with the
 testbench's stimulus, annotates its switching activity over each run's
 measurement window, and reads the power with the extracted parasitics at the
 typical corner (1.20 V, 25 C). Standard-cell power is the total less the
@@ -76,14 +76,15 @@ workload (testbench run)                   standard cells   SRAMs     share of f
 =========================================  ===============  ========  ==================
 full load (``test=workload``, K = 1,       59.5 mW          10.2 mW   100%
 2,048 bins at the minimum interval)
-K = 4 (``test=k4``, same pulse length)     26.9 mW          0.8 mW    45.3%
-idle (``test=idle``, clocks running,       7.0 mW           0.0 mW    11.7%
+K = 4 (``test=k4``, same pulse length)     27.0 mW          0.8 mW    45.3%
+idle (``test=idle``, clocks running,       7.0 mW           0.0 mW    11.8%
 words arriving, no trigger)
 =========================================  ===============  ========  ==================
 
 The shares are of standard-cell power, against the specification's limits
 of 55% at K = 4 and 15% idle. Idle power is mostly the clock tree above the
-clock gates (5.4 mW of the 7.0 mW).
+clock gates (5.5 mW of the 7.0 mW). The sign-off command's own power
+figure, over its whole ``test=workload`` run with the SRAMs, is 52.2 mW.
 
 Placement and pins
 ------------------
@@ -167,7 +168,7 @@ registers on ``core_clk``. A register stage or a clock crossing on the chip
 adds to it.
 
 The testbench measures the latency of every beat it checks and fails on
-any other value. In the release run every beat of every test came 22
+any other value. In the release run (run 06) every beat of every test came 22
 cycles after its closing word (``bench_latency_cycles`` 22 and
 ``bench_latency_spread_cycles`` 0 in the sign-off command's bench check),
 and the sustained workload covers K = 1, 2, 4 and 8.
@@ -223,8 +224,27 @@ y = 150, 450, 750 and 1,050 um from the block's origin, each joined to
 every TopMetal1 strap it crosses: 112 feed points on each rail. VDD straps
 sit at x = 39.12 + 75.6 k um and VSS straps at x = 25.12 + 75.6 k um.
 Fed this way, the block's own static drop on the full-load workload is
-0.96 mV (0.08% of 1.2 V) on the worse rail (sign-off on run 04), which
+2.80 mV (0.23% of 1.2 V) on the worse rail (sign-off on run 06), which
 leaves almost all of the 3% to the chip.
+
+The block's fill holds 80,257 of the kit's decap cells (8,083
+``sg13g2_decap_4`` and 72,174 ``sg13g2_decap_8``), placed after the last
+ECO round wherever no routed Metal1 comes near them. The Liberty gives
+them no capacitance. A small-signal simulation of the kit's cells at the
+slow corner gave about 17 fF and 34 fF each, or about 2.6 nF for the
+block, which the chip can count against the current step when the clock
+gates open at a trigger. They add about 0.06 mW of leakage at the typical
+corner.
+
+Fill
+----
+
+The block carries no metal or active density fill. The kit's density
+rules fail on the block alone (global Activ and Metal1 to Metal5 density
+under 35%, TopMetal1 under 25%, and Metal2 to Metal5 coverage under 25%
+in some 800 x 800 um windows, from a DRC run with the density rules on
+run 05's GDS), so the chip's fill step must fill the block area together
+with the rest of the die.
 
 Scan
 ----
@@ -246,8 +266,8 @@ directly, and every SRAM enable is held low so shifting never writes a
 memory. The SRAMs themselves are not covered by scan, and their BIST
 inputs are tied off inside the block.
 
-The scan shift simulation of the release run (``make check-scan`` on the
-final netlist) traced and shifted every chain:
+The scan shift simulation of the release run, run 06 (``make check-scan`` on the
+final netlist), traced and shifted every chain:
 
 =====  ===============  ================  ============  =====
 chain  input            output            clock         flops

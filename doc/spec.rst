@@ -682,7 +682,7 @@ design's own, about 45,000 placed cells. Nothing was padded or cut to move
 the count. The differential and offset unit is most of the difference,
 because the kit has no full-adder cell for its eight multipliers and every
 flop carries a reset pin. The figures below come from ``make cell-census``
-on run 05 (synthesized netlist and final database), macros not counted.
+on run 06 (synthesized netlist and final database), macros not counted.
 
 ================================================  =======  ============  =========
 unit                                              planned  synthesized   registers
@@ -716,10 +716,12 @@ antenna diodes                                           168
 total                                                  7,481
 =====================================================  =====
 
-Scan adds no cell of its own, because every flop is replaced by a scan flop
-in place, and the chains are stitched through the flops' own scan inputs.
+Scan adds only the 18 buffers on its ports, because every flop is replaced
+by a scan flop in place, and the chains are stitched through the flops' own
+scan inputs. The fill around the cells holds 80,257 decap cells and 22,810
+plain fill cells, which are not counted.
 The placed count is therefore 39,667 - 2,083 + 7,481 = 45,065 cells (run
-05), against the plan's estimate of 32,000 and the corrected planned size of
+06), against the plan's estimate of 32,000 and the corrected planned size of
 about 45,000. The locked ceiling of 64,000 cells guards against gross
 errors only.
 
