@@ -108,9 +108,13 @@ front-end cells at x = 218 to 243 um, y = 1,043 um, between two TopMetal1
 straps and 7 um from a row of feed points. The solver's model of the VDD
 net holds 607,900 resistors against 294,476 in run 05, because each decap
 brings its own Metal1 into the net, while VSS, where the decaps add less
-metal, went slightly down. We did not trace how the solver's model of the
-Metal1 rails changed at that spot. The drop stays below a tenth of the 3%
-limit.
+metal, went slightly down. To confirm the cause we ran the sign-off
+command's IR check alone (``--only ir``, in a scratch clone) on run 06's
+database as the last ECO round left it, before the decaps. It gave run
+05's figures exactly, 0.964 mV on VDD and 0.902 mV on VSS, with 294,476
+resistors, so the decaps alone move the figure. We did not trace how the
+solver's model of the Metal1 rails changed at that spot. The drop stays
+below a tenth of the 3% limit.
 
 Not run
 -------
