@@ -871,3 +871,77 @@ about 0.3 ns of clock-to-q from the register beside the macro:
     0.85 + 0.05 - 0.3 = 0.60 ns to add on A_ADDR
 
 so each SRAM data and address input gets about one delay cell.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 differs from release 1.0 in one value, the reset value of the
+dither register ``u_diffrot.dither8``, which goes from 1 to 0x2545F491 (see
+Phase walk above). It is made as a functional ECO on 1.0's final layout, so
+that the placement, clock tree, pins and every other net stay as they were.
+The change is a patch (``eco/dither_reset/dither_reset.patch``) that make
+applies to a copy of the RTL and testbench, and a scripted stage
+(``eco/dither_reset/eco.tcl``) on 1.0's final database, taken after its
+timing ECO rounds and its decaps.
+
+=============================  ==================  ==================
+dither register                release 1.0         release 1.1
+=============================  ==================  ==================
+reset value                    0x00000001          0x2545F491
+bits reset to 1                0                   0, 4, 7, 10, 12, 13, 14,
+                                                   15, 16, 18, 22, 24, 26, 29
+=============================  ==================  ==================
+
+Thirteen register bits (4, 7, 10, 12, 13, 14, 15, 16, 18, 22, 24, 26 and 29)
+change from reset-to-0 to reset-to-1. The other seventeen bits and bit 0 keep
+their 1.0 behaviour.
+
+The kit has no scan flop with only an asynchronous set. Synthesis builds a
+set-to-1 register from ``sg13g2_sdfrbpq_1``, the scan flop with an active-low
+reset, which stores the inverse of the register. The inversion sits on the
+flop's D and Q sides, and in 1.0's netlist bit 0 is built this way, with both
+inversions absorbed into the gates around it. The alternative is
+``sg13g2_sdfbbp_1``, which has both ``SET_B`` and ``RESET_B`` and stores the
+true value. The two compare as follows.
+
+=================================  ================================  ================================
+                                   ``sg13g2_sdfrbpq_1``, inverted    ``sg13g2_sdfbbp_1``
+=================================  ================================  ================================
+size                               16.80 x 3.78 um (the same cell)   16.80 x 3.78 um
+clock to Q (slow, light load)      0.27 ns, plus an inverter         0.48 ns
+reset connection                   ``RESET_B`` unchanged             ``SET_B`` on the reset net,
+                                                                     ``RESET_B`` tied high
+new cells                          two inverters a bit               a tie cell or a tie net
+nets routed again                  D and Q nets                      every net of the flop, the
+                                                                     clock leaf and reset included
+scan chain                         shifts the stored (inverted)      shifts the true value
+                                   value
+=================================  ================================  ================================
+
+We keep each flop and add the inverters, because that leaves the clock
+tree's sinks, the clock leaf wiring, the reset net and the scan connections
+exactly as they are, and gives the same structure as synthesis of the 1.1
+RTL. Each of the 13 flops gets an ``sg13g2_inv_2`` in front of D and
+another behind Q. Each inverter takes the sites of the ``sg13g2_decap_4``
+nearest to the flop pin that it serves (2 to 24 um away), which it fills
+exactly, so no cell moves and no gap needs new fill. The D and Q nets
+of the 13 flops are routed again and the 26 short nets between flop and
+inverter are new.
+
+The scan chains keep their order. The chain's link from a changed flop to
+the next scan input stays on the flop's own Q pin, ahead of the new
+inverter, so the chains shift exactly the bits that they shifted in 1.0.
+What changes is the meaning of 13 chain positions. A 1 shifted into one of
+them now loads a 0 into the register, as bit 0 already did in 1.0, so test
+patterns for 1.1 must come from 1.1's netlist. The clock gate and the clock
+of ``dither8`` are untouched. The register stays on the ungated clock with
+its enable, and its ``RESET_B`` pins stay on the same reset net, which in
+``scan_mode`` comes straight from ``core_rst_n``. A core reset now loads
+0x2545F491 in both modes.
+
+The touched paths have room. Before the change the slow-corner setup slack
+through the Q pins of the 13 flops is 2.43 to 7.09 ns and to their D pins
+4.97 to 6.82 ns, and the fast-corner hold slack is 0.14 ns or more
+through Q and 0.24 ns or more at D. The Q-side inverter adds delay only on
+the functional paths, and the scan link keeps its 1.0 timing, so the stage
+repairs nothing and stops if timing misses.

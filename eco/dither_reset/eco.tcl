@@ -1,0 +1,398 @@
+# Balanced dither reset: functional ECO on release 1.0's final layout
+#
+# Run with: ECO_DB_IN=<1.0 6_final.odb> ECO_RESULTS=<folder> ECO_REPORTS=<folder>
+# openroad -no_init -threads 8 -exit eco/dither_reset/eco.tcl
+# ECO_PLAN_ONLY=1 prints the cells and places and writes nothing.
+
+set results $::env(ECO_RESULTS)
+set reports $::env(ECO_REPORTS)
+set plan_only [expr {[info exists ::env(ECO_PLAN_ONLY)] && $::env(ECO_PLAN_ONLY)}]
+set eco_dir [file dirname [file normalize [info script]]]
+set flow_dir [file join $eco_dir .. .. flow]
+file mkdir $results $reports
+
+set platform /opt/orfs/flow/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+  read_liberty -corner slow $sram_lib/${sram}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram_lib/${sram}_fast_1p32V_m55C.lib
+}
+read_db $::env(ECO_DB_IN)
+source $platform/setRC.tcl
+source $flow_dir/fastroute.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Registers that change
+# Release 1.0 resets the dither register to 1, release 1.1 to 0x2545F491.
+# Bit 0 keeps its reset value. Every other bit set in the new value goes from
+# reset-to-0 to reset-to-1.
+set new_reset 0x2545F491
+set bits {}
+for {set bit 1} {$bit < 31} {incr bit} {
+  if {($new_reset >> $bit) & 1} {
+    lappend bits $bit
+  }
+}
+set registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_diffrot/dither8\\\[(\d+)\\\]\$_DFFE_PN0P_$} [$inst getName] -> bit] && $bit in $bits} {
+    dict set registers $bit $inst
+  }
+}
+foreach bit $bits {
+  if {![dict exists $registers $bit]} {
+    utl::error FLW 901 "ECO: dither register bit $bit (reset to 0) is not in the database"
+  }
+  set master [[[dict get $registers $bit] getMaster] getName]
+  if {$master ne "sg13g2_sdfrbpq_1"} {
+    utl::error FLW 902 "ECO: dither register bit $bit is a $master, not sg13g2_sdfrbpq_1"
+  }
+}
+utl::info FLW 903 "ECO: [llength $bits] dither register bits go from reset 0 to reset 1: $bits"
+
+# Sites for the inverters
+# Each inverter (sg13g2_inv_2, four sites) takes the place of the
+# sg13g2_decap_4 nearest to the flop's pin that it serves, so no other cell
+# moves and no gap is left to refill.
+set inverter [$db findMaster sg13g2_inv_2]
+set decaps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_decap_4"} {
+    lappend decaps $inst
+  }
+}
+
+proc nearest_decap {x y} {
+  set best ""
+  set best_distance 0
+  foreach inst $::decaps {
+    if {[dict exists $::taken [$inst getName]]} continue
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  dict set ::taken [$best getName] 1
+  return [list $best $best_distance]
+}
+
+set taken {}
+set dbu [$block getDbUnitsPerMicron]
+set edits {}
+foreach bit $bits {
+  set register [dict get $registers $bit]
+  foreach pin {D Q} {
+    lassign [[$register findITerm $pin] getAvgXY] found x y
+    lassign [nearest_decap $x $y] decap distance
+    lappend edits [list $bit $pin [$decap getName] [$decap getLocation] [$decap getOrient]]
+    utl::info FLW 904 [format "ECO: bit %d %s inverter in place of %s at (%.2f, %.2f), %.2f um from the pin" \
+      $bit $pin [$decap getName] {*}[lmap c [$decap getLocation] {expr {double($c) / $dbu}}] \
+      [expr {double($distance) / $dbu}]]
+  }
+}
+if {$plan_only} {
+  exit
+}
+
+# Timing before
+proc worst_slack {min_max scene} {
+  set path [lindex [find_timing_paths -path_delay $min_max -scenes $scene] 0]
+  return [get_property $path slack]
+}
+
+proc read_extracted {db_file prefix} {
+  exec env EXTRACT_DB=$db_file EXTRACT_PREFIX=$prefix \
+    openroad -no_init -exit [file join $::flow_dir extract_corners.tcl] >& $prefix.extract.log
+  read_spef -corner slow ${prefix}_slow.spef
+  read_spef -corner fast ${prefix}_fast.spef
+  set ::clock_tree_built 1
+  read_sdc [file join $::flow_dir .. constraints pahrump_demod.sdc]
+}
+
+read_extracted $::env(ECO_DB_IN) $results/before
+utl::info FLW 905 [format "ECO, before: setup %.3f (slow), hold %.3f (fast) %.3f (slow)" \
+  [worst_slack max slow] [worst_slack min fast] [worst_slack min slow]]
+
+# Edits
+# The flop keeps its cell, place, clock, reset and scan pins. It stores the
+# inverse of the register, as bit 0 does in 1.0's netlist: an inverter on D
+# and one on Q. The next flop of the scan chain stays on the flop's own Q, so
+# the chain shifts the stored value as before.
+global_route -start_incremental
+set touched {}
+foreach edit $edits {
+  lassign $edit bit pin decap_name location orient
+  set register [dict get $registers $bit]
+  set decap [$block findInst $decap_name]
+  odb::dbInst_destroy $decap
+  set name u_diffrot/dither_reset_${pin}_$bit
+  set cell [odb::dbInst_create $block $inverter $name]
+  $cell setOrient $orient
+  $cell setLocation {*}$location
+  $cell setPlacementStatus PLACED
+  set register_pin [$register findITerm $pin]
+  set old_net [$register_pin getNet]
+  set new_net [odb::dbNet_create $block $name]
+  dict set touched [$old_net getName] $old_net
+  if {$pin eq "D"} {
+    $register_pin disconnect
+    [$cell findITerm A] connect $old_net
+    [$cell findITerm Y] connect $new_net
+    $register_pin connect $new_net
+  } else {
+    set chain {}
+    foreach iterm [$old_net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend chain $iterm
+      }
+    }
+    $register_pin disconnect
+    $register_pin connect $new_net
+    [$cell findITerm A] connect $new_net
+    [$cell findITerm Y] connect $old_net
+    foreach iterm $chain {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    utl::info FLW 906 "ECO: bit $bit, [llength $chain] scan input(s) kept on the flop's Q"
+  }
+}
+global_connect
+check_placement -verbose
+
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 907 "ECO: [llength $edits] inverters, [dict size $touched] nets routed again and [llength $edits] new"
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $reports/dither_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1 \
+  -drc_report_iter_step 5
+
+# Antennas
+set antenna_nets [check_antennas -report_file $reports/dither_antennas.log]
+if {$antenna_nets} {
+  utl::error FLW 908 "ECO: $antenna_nets nets break the antenna rule after the reroute"
+}
+
+# Decaps beside the new wiring
+# The check of flow/decap.tcl, on the rerouted layout: a decap whose Metal1
+# fingers come within the Metal1 space of routed signal Metal1 gives way to
+# plain fill.
+set tech [$db getTech]
+# Signal Metal1 by row and 10 um column
+# The decaps go in after detailed routing, so the router never kept its
+# Metal1 clear of them. A decap is taken out again wherever signal Metal1
+# (a wire, patch or via landing) comes within the Metal1 space of its own
+# Metal1, and the gap is left to plain fill.
+set metal1 [$tech findLayer Metal1]
+set space [$metal1 getSpacing]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_origin [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+foreach row [$block getRows] {
+  set row_origin [expr {min($row_origin, [lindex [$row getOrigin] 1])}]
+}
+set column [expr {10 * $dbu}]
+
+proc add_shape {x0 y0 x1 y1} {
+  upvar #0 row_height row_height row_origin row_origin column column shapes shapes
+  set row_first [expr {($y0 - $row_origin) / $row_height}]
+  set row_last [expr {($y1 - $row_origin) / $row_height}]
+  for {set row $row_first} {$row <= $row_last} {incr row} {
+    for {set bin [expr {$x0 / $column}]} {$bin <= $x1 / $column} {incr bin} {
+      dict lappend shapes $row,$bin [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+
+set shapes {}
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  $path_iterator begin [$net getWire]
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        if {[$shape getTechLayer] eq $metal1} {
+          add_shape [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        }
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne $metal1} continue
+        add_shape [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+      }
+    }
+  }
+}
+
+# Decap Metal1 between the rails
+# The rails lie on the power grid's own followpins, which the router already
+# kept clear, so only the fingers between them are held to the routed Metal1.
+proc finger_boxes {master} {
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $::metal1} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set bottom 0
+  set top $height
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x0 > 0 || $x1 < $width} continue
+    if {$y0 <= 0} {
+      set bottom [expr {max($bottom, $y1)}]
+    }
+    if {$y1 >= $height} {
+      set top [expr {min($top, $y0)}]
+    }
+  }
+  set fingers {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set y0 [expr {max($y0, $bottom)}]
+    set y1 [expr {min($y1, $top)}]
+    if {$y1 > $y0} {
+      lappend fingers [list $x0 $y0 $x1 $y1]
+    }
+  }
+  return $fingers
+}
+
+proc blocked {inst} {
+  upvar #0 space space row_height row_height row_origin row_origin column column shapes shapes
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set bbox [$inst getBBox]
+  set orient [$inst getOrient]
+  set row [expr {([$bbox yMin] - $row_origin) / $row_height}]
+  foreach finger [dict get $::fingers [$master getName]] {
+    lassign $finger x0 y0 x1 y1
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+    }
+    set x0 [expr {[$bbox xMin] + $x0 - $space}]
+    set x1 [expr {[$bbox xMin] + $x1 + $space}]
+    set y0 [expr {[$bbox yMin] + $y0 - $space}]
+    set y1 [expr {[$bbox yMin] + $y1 + $space}]
+    for {set bin [expr {$x0 / $column}]} {$bin <= $x1 / $column} {incr bin} {
+      if {![dict exists $shapes $row,$bin]} continue
+      foreach shape [dict get $shapes $row,$bin] {
+        lassign $shape sx0 sy0 sx1 sy1
+        if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set decap_masters {}
+set fingers {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {![string match sg13g2_decap_* [$master getName]]} continue
+    lappend decap_masters $master
+    dict set fingers [$master getName] [finger_boxes $master]
+  }
+}
+
+set plain_fill [list [$db findMaster sg13g2_fill_2] [$db findMaster sg13g2_fill_1]]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ni $decap_masters || ![blocked $inst]} continue
+  lassign [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax]] x y x_end
+  set orient [$inst getOrient]
+  set name [$inst getName]
+  odb::dbInst_destroy $inst
+  set part 0
+  foreach master $plain_fill {
+    while {$x + [$master getWidth] <= $x_end} {
+      set fill [odb::dbInst_create $block $master ${name}_fill$part]
+      $fill setOrient $orient
+      $fill setLocation $x $y
+      $fill setPlacementStatus PLACED
+      set x [expr {$x + [$master getWidth]}]
+      incr part
+    }
+  }
+  incr swapped
+  utl::info FLW 909 "ECO: decap $name replaced by plain fill beside routed Metal1"
+}
+utl::info FLW 910 "ECO: $swapped decaps replaced by plain fill"
+global_connect
+check_placement -verbose
+
+# Results
+write_db $results/6_final.odb
+file copy -force [file join [file dirname $::env(ECO_DB_IN)] 6_final.sdc] $results/6_final.sdc
+write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
+source /opt/orfs/flow/scripts/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $results/6_final.def
+
+# Parasitics for hand-off and timing after
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef
+read_extracted $results/6_final.odb $results/6_final
+
+set setup [worst_slack max slow]
+set hold_fast [worst_slack min fast]
+set hold_slow [worst_slack min slow]
+utl::info FLW 911 [format "ECO, after: setup %.3f (slow), hold %.3f (fast) %.3f (slow)" $setup $hold_fast $hold_slow]
+foreach bit $bits {
+  set register [sta::db_inst_to_sta [dict get $registers $bit]]
+  foreach pin {D Q} {
+    set sta_pin [get_pins -of_objects $register -filter "name == $pin"]
+    if {$pin eq "D"} {
+      set paths [list max slow -to min fast -to]
+    } else {
+      set paths [list max slow -through min fast -through]
+    }
+    set figures {}
+    foreach {min_max scene through} $paths {
+      lappend figures [get_property [lindex [find_timing_paths -path_delay $min_max -scenes $scene $through $sta_pin] 0] slack]
+    }
+    utl::info FLW 912 [format "ECO: bit %d %s, setup %.3f (slow), hold %.3f (fast)" $bit $pin {*}$figures]
+  }
+}
+puts "---- dither ECO, setup at the slow corner"
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+puts "---- dither ECO, hold at the fast corner"
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+
+# The stage stops on a miss rather than repairing, because the plan gives
+# the touched paths over 1.7 ns of setup and 0.13 ns of hold margin.
+if {$setup < 0 || min($hold_fast, $hold_slow) < 0} {
+  utl::error FLW 913 "ECO: timing misses after the change"
+}

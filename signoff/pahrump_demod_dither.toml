@@ -1,0 +1,127 @@
+# Release 1.1: the balanced dither reset, as a functional ECO on release 1.0's
+# final layout (eco/dither_reset)
+include = "signoff/pahrump_demod.limits.toml"
+design = "eco/dither_reset/design.json"
+
+[vars]
+results = "build/flow/results/ihp-sg13g2/pahrump_demod/dither"
+final = "6_final"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/$final.odb"
+gds = "$results/$final.gds"
+
+# Only the inverters of the 13 changed register bits are new, each on the
+# sites of one decap cell, so that no other cell moves
+[frozen]
+start = "build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+  "FILLER_214_1705", "FILLER_212_1712", "FILLER_214_1611", "FILLER_211_1630",
+  "FILLER_213_1741", "FILLER_215_1768", "FILLER_214_2093", "FILLER_212_2126",
+  "FILLER_215_1802", "FILLER_218_1814", "FILLER_213_1966", "FILLER_210_2007",
+  "FILLER_215_1924", "FILLER_217_1934", "FILLER_217_1829", "FILLER_220_1865",
+  "FILLER_217_1893", "FILLER_219_1923", "FILLER_219_1952", "FILLER_218_1971",
+  "FILLER_214_1666", "FILLER_217_1743", "FILLER_215_1880", "FILLER_210_1922",
+  "FILLER_219_1825", "FILLER_214_1871",
+]
+reason = "the 26 sg13g2_decap_4 cells nearest to the D and Q pins of the 13 dither register bits give their sites to the new inverters"
+
+# Figures of the ECO plan
+[[goal]]
+figure = "cells_added"
+min = 26
+max = 26
+[[goal]]
+figure = "cells_removed"
+min = 26
+max = 26
+[[goal]]
+figure = "cells_moved"
+max = 0
+[[goal]]
+figure = "cells_resized"
+max = 0
+# 26 nets change their pins and 26 are new. The router may also move
+# neighbouring wires while it connects them, which the plan bounds at as
+# many again.
+[[goal]]
+figure = "nets_rerouted"
+max = 104
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pahrump_demod.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pahrump_demod.shift.sdc"]
+
+[power]
+workload = "test=workload"
+# Feed points where an assumed chip TopMetal2 grid, horizontal straps every
+# 300 um from y = 150 um, crosses the block's TopMetal1 supply straps
+sources.VDD = [
+  ["TopMetal1", 39.12, 150.0], ["TopMetal1", 114.72, 150.0], ["TopMetal1", 190.32, 150.0], ["TopMetal1", 265.92, 150.0], ["TopMetal1", 341.52, 150.0], ["TopMetal1", 417.12, 150.0], ["TopMetal1", 492.72, 150.0], ["TopMetal1", 568.32, 150.0], ["TopMetal1", 643.92, 150.0], ["TopMetal1", 719.52, 150.0], ["TopMetal1", 795.12, 150.0], ["TopMetal1", 870.72, 150.0], ["TopMetal1", 946.32, 150.0], ["TopMetal1", 1021.92, 150.0], ["TopMetal1", 1097.52, 150.0], ["TopMetal1", 1173.12, 150.0], ["TopMetal1", 1248.72, 150.0], ["TopMetal1", 1324.32, 150.0], ["TopMetal1", 1399.92, 150.0], ["TopMetal1", 1475.52, 150.0], ["TopMetal1", 1551.12, 150.0], ["TopMetal1", 1626.72, 150.0], ["TopMetal1", 1702.32, 150.0], ["TopMetal1", 1777.92, 150.0], ["TopMetal1", 1853.52, 150.0], ["TopMetal1", 1929.12, 150.0], ["TopMetal1", 2004.72, 150.0], ["TopMetal1", 2080.32, 150.0],
+  ["TopMetal1", 39.12, 450.0], ["TopMetal1", 114.72, 450.0], ["TopMetal1", 190.32, 450.0], ["TopMetal1", 265.92, 450.0], ["TopMetal1", 341.52, 450.0], ["TopMetal1", 417.12, 450.0], ["TopMetal1", 492.72, 450.0], ["TopMetal1", 568.32, 450.0], ["TopMetal1", 643.92, 450.0], ["TopMetal1", 719.52, 450.0], ["TopMetal1", 795.12, 450.0], ["TopMetal1", 870.72, 450.0], ["TopMetal1", 946.32, 450.0], ["TopMetal1", 1021.92, 450.0], ["TopMetal1", 1097.52, 450.0], ["TopMetal1", 1173.12, 450.0], ["TopMetal1", 1248.72, 450.0], ["TopMetal1", 1324.32, 450.0], ["TopMetal1", 1399.92, 450.0], ["TopMetal1", 1475.52, 450.0], ["TopMetal1", 1551.12, 450.0], ["TopMetal1", 1626.72, 450.0], ["TopMetal1", 1702.32, 450.0], ["TopMetal1", 1777.92, 450.0], ["TopMetal1", 1853.52, 450.0], ["TopMetal1", 1929.12, 450.0], ["TopMetal1", 2004.72, 450.0], ["TopMetal1", 2080.32, 450.0],
+  ["TopMetal1", 39.12, 750.0], ["TopMetal1", 114.72, 750.0], ["TopMetal1", 190.32, 750.0], ["TopMetal1", 265.92, 750.0], ["TopMetal1", 341.52, 750.0], ["TopMetal1", 417.12, 750.0], ["TopMetal1", 492.72, 750.0], ["TopMetal1", 568.32, 750.0], ["TopMetal1", 643.92, 750.0], ["TopMetal1", 719.52, 750.0], ["TopMetal1", 795.12, 750.0], ["TopMetal1", 870.72, 750.0], ["TopMetal1", 946.32, 750.0], ["TopMetal1", 1021.92, 750.0], ["TopMetal1", 1097.52, 750.0], ["TopMetal1", 1173.12, 750.0], ["TopMetal1", 1248.72, 750.0], ["TopMetal1", 1324.32, 750.0], ["TopMetal1", 1399.92, 750.0], ["TopMetal1", 1475.52, 750.0], ["TopMetal1", 1551.12, 750.0], ["TopMetal1", 1626.72, 750.0], ["TopMetal1", 1702.32, 750.0], ["TopMetal1", 1777.92, 750.0], ["TopMetal1", 1853.52, 750.0], ["TopMetal1", 1929.12, 750.0], ["TopMetal1", 2004.72, 750.0], ["TopMetal1", 2080.32, 750.0],
+  ["TopMetal1", 39.12, 1050.0], ["TopMetal1", 114.72, 1050.0], ["TopMetal1", 190.32, 1050.0], ["TopMetal1", 265.92, 1050.0], ["TopMetal1", 341.52, 1050.0], ["TopMetal1", 417.12, 1050.0], ["TopMetal1", 492.72, 1050.0], ["TopMetal1", 568.32, 1050.0], ["TopMetal1", 643.92, 1050.0], ["TopMetal1", 719.52, 1050.0], ["TopMetal1", 795.12, 1050.0], ["TopMetal1", 870.72, 1050.0], ["TopMetal1", 946.32, 1050.0], ["TopMetal1", 1021.92, 1050.0], ["TopMetal1", 1097.52, 1050.0], ["TopMetal1", 1173.12, 1050.0], ["TopMetal1", 1248.72, 1050.0], ["TopMetal1", 1324.32, 1050.0], ["TopMetal1", 1399.92, 1050.0], ["TopMetal1", 1475.52, 1050.0], ["TopMetal1", 1551.12, 1050.0], ["TopMetal1", 1626.72, 1050.0], ["TopMetal1", 1702.32, 1050.0], ["TopMetal1", 1777.92, 1050.0], ["TopMetal1", 1853.52, 1050.0], ["TopMetal1", 1929.12, 1050.0], ["TopMetal1", 2004.72, 1050.0], ["TopMetal1", 2080.32, 1050.0],
+]
+sources.VSS = [
+  ["TopMetal1", 25.12, 150.0], ["TopMetal1", 100.72, 150.0], ["TopMetal1", 176.32, 150.0], ["TopMetal1", 251.92, 150.0], ["TopMetal1", 327.52, 150.0], ["TopMetal1", 403.12, 150.0], ["TopMetal1", 478.72, 150.0], ["TopMetal1", 554.32, 150.0], ["TopMetal1", 629.92, 150.0], ["TopMetal1", 705.52, 150.0], ["TopMetal1", 781.12, 150.0], ["TopMetal1", 856.72, 150.0], ["TopMetal1", 932.32, 150.0], ["TopMetal1", 1007.92, 150.0], ["TopMetal1", 1083.52, 150.0], ["TopMetal1", 1159.12, 150.0], ["TopMetal1", 1234.72, 150.0], ["TopMetal1", 1310.32, 150.0], ["TopMetal1", 1385.92, 150.0], ["TopMetal1", 1461.52, 150.0], ["TopMetal1", 1537.12, 150.0], ["TopMetal1", 1612.72, 150.0], ["TopMetal1", 1688.32, 150.0], ["TopMetal1", 1763.92, 150.0], ["TopMetal1", 1839.52, 150.0], ["TopMetal1", 1915.12, 150.0], ["TopMetal1", 1990.72, 150.0], ["TopMetal1", 2066.32, 150.0],
+  ["TopMetal1", 25.12, 450.0], ["TopMetal1", 100.72, 450.0], ["TopMetal1", 176.32, 450.0], ["TopMetal1", 251.92, 450.0], ["TopMetal1", 327.52, 450.0], ["TopMetal1", 403.12, 450.0], ["TopMetal1", 478.72, 450.0], ["TopMetal1", 554.32, 450.0], ["TopMetal1", 629.92, 450.0], ["TopMetal1", 705.52, 450.0], ["TopMetal1", 781.12, 450.0], ["TopMetal1", 856.72, 450.0], ["TopMetal1", 932.32, 450.0], ["TopMetal1", 1007.92, 450.0], ["TopMetal1", 1083.52, 450.0], ["TopMetal1", 1159.12, 450.0], ["TopMetal1", 1234.72, 450.0], ["TopMetal1", 1310.32, 450.0], ["TopMetal1", 1385.92, 450.0], ["TopMetal1", 1461.52, 450.0], ["TopMetal1", 1537.12, 450.0], ["TopMetal1", 1612.72, 450.0], ["TopMetal1", 1688.32, 450.0], ["TopMetal1", 1763.92, 450.0], ["TopMetal1", 1839.52, 450.0], ["TopMetal1", 1915.12, 450.0], ["TopMetal1", 1990.72, 450.0], ["TopMetal1", 2066.32, 450.0],
+  ["TopMetal1", 25.12, 750.0], ["TopMetal1", 100.72, 750.0], ["TopMetal1", 176.32, 750.0], ["TopMetal1", 251.92, 750.0], ["TopMetal1", 327.52, 750.0], ["TopMetal1", 403.12, 750.0], ["TopMetal1", 478.72, 750.0], ["TopMetal1", 554.32, 750.0], ["TopMetal1", 629.92, 750.0], ["TopMetal1", 705.52, 750.0], ["TopMetal1", 781.12, 750.0], ["TopMetal1", 856.72, 750.0], ["TopMetal1", 932.32, 750.0], ["TopMetal1", 1007.92, 750.0], ["TopMetal1", 1083.52, 750.0], ["TopMetal1", 1159.12, 750.0], ["TopMetal1", 1234.72, 750.0], ["TopMetal1", 1310.32, 750.0], ["TopMetal1", 1385.92, 750.0], ["TopMetal1", 1461.52, 750.0], ["TopMetal1", 1537.12, 750.0], ["TopMetal1", 1612.72, 750.0], ["TopMetal1", 1688.32, 750.0], ["TopMetal1", 1763.92, 750.0], ["TopMetal1", 1839.52, 750.0], ["TopMetal1", 1915.12, 750.0], ["TopMetal1", 1990.72, 750.0], ["TopMetal1", 2066.32, 750.0],
+  ["TopMetal1", 25.12, 1050.0], ["TopMetal1", 100.72, 1050.0], ["TopMetal1", 176.32, 1050.0], ["TopMetal1", 251.92, 1050.0], ["TopMetal1", 327.52, 1050.0], ["TopMetal1", 403.12, 1050.0], ["TopMetal1", 478.72, 1050.0], ["TopMetal1", 554.32, 1050.0], ["TopMetal1", 629.92, 1050.0], ["TopMetal1", 705.52, 1050.0], ["TopMetal1", 781.12, 1050.0], ["TopMetal1", 856.72, 1050.0], ["TopMetal1", 932.32, 1050.0], ["TopMetal1", 1007.92, 1050.0], ["TopMetal1", 1083.52, 1050.0], ["TopMetal1", 1159.12, 1050.0], ["TopMetal1", 1234.72, 1050.0], ["TopMetal1", 1310.32, 1050.0], ["TopMetal1", 1385.92, 1050.0], ["TopMetal1", 1461.52, 1050.0], ["TopMetal1", 1537.12, 1050.0], ["TopMetal1", 1612.72, 1050.0], ["TopMetal1", 1688.32, 1050.0], ["TopMetal1", 1763.92, 1050.0], ["TopMetal1", 1839.52, 1050.0], ["TopMetal1", 1915.12, 1050.0], ["TopMetal1", 1990.72, 1050.0], ["TopMetal1", 2066.32, 1050.0],
+]
+
+# Scan flops and chains come from the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.config_ack", "u_ctrl.status_req", "u_ring.config_req", "u_ring.status_ack"]
+reason = "request and acknowledge of the four-phase configuration and status handshakes, each through demod_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.q", "u_core_reset.stage1"]
+modes = ["func"]
+reason = "asynchronous core reset, released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.q", "u_ring_reset.stage1"]
+modes = ["func"]
+reason = "asynchronous ring reset, released through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the reset ports drive the registers through the bypass and stay deasserted while the chains shift"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.status_hold"]
+to = ["u_ring.status_mirror"]
+reason = "status snapshot, loaded only while the core's request is low and copied by the ring only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_hold"]
+reason = "configuration holding register, written only while no update is pending and read by the core only at a trigger accepted with its synchronized request high"
+
