@@ -116,28 +116,80 @@ eco: finish
 	fi
 	@cat $(FLOW_WORK)/runs/eco.txt
 
+# Release 1.1: the balanced dither reset
+# A functional ECO on the eco variant's final database. The patched RTL and
+# testbench are a copy under build/eco (eco/dither_reset/dither.mk). The
+# patched RTL is synthesized on its own, as the reference of the equivalence
+# check, and the ECO stage writes the dither variant, whose GDS the flow
+# streams from its DEF.
+include eco/dither_reset/dither.mk
+
+DITHER_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pahrump_demod/dither
+DITHER_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/pahrump_demod/dither
+DITHER_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/pahrump_demod/dither
+DITHER_SYNTH_INPUTS = $(DITHER_PATCH) $(sort $(wildcard rtl/*.sv)) constraints/pahrump_demod.sdc flow/config.mk
+DITHER_ECO_INPUTS = eco/dither_reset/eco.tcl eco/dither_reset/decap_check.tcl flow/extract_corners.tcl flow/fastroute.tcl constraints/pahrump_demod.sdc
+
+.PHONY: synth-dither eco-dither
+synth-dither: eco-dither-rtl
+	@mkdir -p $(STAMPS)
+	@digest=$$(sha256sum $(DITHER_SYNTH_INPUTS) | sha256sum); \
+	if [ "$$digest" == "$$(cat $(STAMPS)/synth_dither 2>/dev/null)" ] && [ -f $(DITHER_RESULTS)/1_2_yosys.v ]; then \
+	  echo "synth-dither: inputs unchanged, kept"; \
+	else \
+	  rm -f $(STAMPS)/synth_dither; \
+	  $(ORFS) FLOW_VARIANT=dither VERILOG_FILES="$$(LC_ALL=C ls $(DITHER_WORK)/rtl/*.sv | tr '\n' ' ')" \
+	    do-yosys-canonicalize do-yosys; \
+	  echo "$$digest" > $(STAMPS)/synth_dither; \
+	fi
+
+eco-dither: eco
+	@mkdir -p $(STAMPS) $(DITHER_LOGS)
+	@digest=$$(cat $(STAMPS)/eco | sha256sum; sha256sum $(DITHER_ECO_INPUTS) | sha256sum); \
+	if [ "$$digest" == "$$(cat $(STAMPS)/eco_dither 2>/dev/null)" ] && [ -f $(DITHER_RESULTS)/6_final.gds ]; then \
+	  echo "eco-dither: inputs unchanged, kept"; \
+	else \
+	  rm -f $(STAMPS)/eco_dither $(DITHER_RESULTS)/6_final.gds $(DITHER_RESULTS)/6_1_merged.gds; \
+	  ECO_DB_IN=$(ECO_RESULTS)/6_final.odb ECO_RESULTS=$(DITHER_RESULTS) ECO_REPORTS=$(DITHER_REPORTS) \
+	    openroad -no_init -threads 8 -exit eco/dither_reset/eco.tcl > $(DITHER_LOGS)/eco.log 2>&1 \
+	    || { tail -20 $(DITHER_LOGS)/eco.log; exit 1; }; \
+	  $(ORFS) FLOW_VARIANT=dither do-gds; \
+	  echo "$$digest" > $(STAMPS)/eco_dither; \
+	fi
+	@grep -E "FLW-09(0[3-9]|1[0-7])" $(DITHER_LOGS)/eco.log | grep -v FLW-0904
+
 # Hand-off views
 # Each corner's timing model is written in a session of its own. Each mode's
 # SDC is written from the routed block with its tree built, as plain SDC that
 # reads without this checkout.
 VIEWS := $(CURDIR)/build/views
-.PHONY: views
-views: eco
-	@mkdir -p $(VIEWS)
-	rm -f $(VIEWS)/*.sdc
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/pahrump_demod.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/pahrump_demod.v
+DITHER_VIEWS := $(CURDIR)/build/views_dither
+
+# write_views RESULTS, VIEWS
+define write_views
+	@mkdir -p $(2)
+	rm -f $(2)/*.sdc
+	cp $(1)/6_final.gds $(2)/pahrump_demod.gds
+	cp $(1)/6_final.v $(2)/pahrump_demod.v
 	for corner in slow fast; do \
-	  FLOW_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner \
-	    openroad -no_init -threads 4 -exit flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	  FLOW_RESULTS=$(1) VIEWS_DIR=$(2) VIEW_CORNER=$$corner \
+	    openroad -no_init -threads 4 -exit flow/views.tcl > $(2)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(2)/views_$$corner.log; exit 1; }; \
 	done
 	for mode in func shift; do \
-	  FLOW_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(VIEWS) VIEW_MODE=$$mode \
-	    openroad -no_init -threads 4 -exit flow/views_sdc.tcl > $(VIEWS)/views_sdc_$$mode.log 2>&1 \
-	    || { tail -20 $(VIEWS)/views_sdc_$$mode.log; exit 1; }; \
+	  FLOW_RESULTS=$(1) VIEWS_DIR=$(2) VIEW_MODE=$$mode \
+	    openroad -no_init -threads 4 -exit flow/views_sdc.tcl > $(2)/views_sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(2)/views_sdc_$$mode.log; exit 1; }; \
 	done
-	ls -l $(VIEWS)
+	ls -l $(2)
+endef
+
+.PHONY: views views-dither
+views: eco
+	$(call write_views,$(ECO_RESULTS),$(VIEWS))
+
+views-dither: eco-dither
+	$(call write_views,$(DITHER_RESULTS),$(DITHER_VIEWS))
 
 # Layout checks and picture
 .PHONY: check-layout layout-picture
@@ -146,8 +198,8 @@ check-layout: finish
 	  openroad -no_init -threads 4 -exit flow/check_route.tcl
 	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds -r flow/check_layout.py
 
-layout-picture: eco
-	openroad -python -no_init -threads 1 -exit flow/layout_picture.py $(ECO_RESULTS)/6_final.odb doc/layout.png
+layout-picture: eco-dither
+	openroad -python -no_init -threads 1 -exit flow/layout_picture.py $(DITHER_RESULTS)/6_final.odb doc/layout.png
 
 # Synthesized cells by unit and what the back end adds, by kind
 .PHONY: cell-census
@@ -156,6 +208,13 @@ cell-census: eco
 	FLOW_RESULTS=$(FLOW_RESULTS) ECO_RESULTS=$(ECO_RESULTS) openroad -no_init -threads 1 -exit flow/cell_census.tcl \
 	  > $(FLOW_WORK)/runs/cell_census.txt
 	@cat $(FLOW_WORK)/runs/cell_census.txt
+
+# Decap capacitance
+# The kit's decap cells in ngspice at each corner, with the counts that
+# flow/decap.tcl logged. Not part of sign-off.
+.PHONY: decap-capacitance
+decap-capacitance: eco
+	python3 flow/decap_capacitance/decap_capacitance.py --corner all --decap-log $(ECO_LOGS)/decap.log
 
 # Checks
 include checks/checks.mk
@@ -173,18 +232,27 @@ check-floorplan: gp
 	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_DATABASE=3_3_place_gp.odb \
 	  openroad -python -no_init -exit flow/check_floorplan.py
 
+# The ECO keeps 1.0's floorplan, so its final database is held to the same
+# targets against 1.0's floorplan database
+.PHONY: check-floorplan-dither
+check-floorplan-dither: gp eco-dither
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_DATABASE=$(DITHER_RESULTS)/6_final.odb \
+	  openroad -python -no_init -exit flow/check_floorplan.py
+
 .PHONY: timing-place
 timing-place: place
 	FLOW_RESULTS=$(FLOW_RESULTS) REPORT_STAGE=3_place \
 	  openroad -no_init -threads 4 -exit flow/report_timing.tcl | tee $(FLOW_WORK)/timing_place.txt
 
 # Sign-off
-# Every stage from the committed files, the views, the sign-off command and
-# the project's own checks, all on the ECO's result. Every step runs, so that
-# one miss does not hide the next. SIGNOFF_FLAGS=--record writes the run's
-# figures into runs/signoff.csv.
+# Every stage from the committed files, then release 1.0 (the eco variant)
+# and release 1.1 (the dither ECO on it), each with its views, the sign-off
+# command and the project's own checks. Every step runs, so that one miss
+# does not hide the next. SIGNOFF_FLAGS=--record writes the run's figures
+# into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+DITHER_CHECKS = CHECK_RESULTS=$(DITHER_RESULTS) VIEWS=$(DITHER_VIEWS) CHECK_BENCH=$(DITHER_WORK)/tb/pahrump_demod_tb.sv
+.PHONY: signoff signoff-dither
 signoff:
 	status=0; \
 	$(MAKE) views || status=1; \
@@ -192,13 +260,25 @@ signoff:
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) cell-census || status=1; \
+	$(MAKE) decap-capacitance || status=1; \
+	$(MAKE) signoff-dither || status=1; \
 	$(MAKE) layout-picture || status=1; \
+	exit $$status
+
+signoff-dither:
+	status=0; \
+	$(MAKE) synth-dither || status=1; \
+	$(MAKE) views-dither || status=1; \
+	signoff run signoff/pahrump_demod_dither.toml --out build/signoff/pahrump_demod_dither $(SIGNOFF_FLAGS) \
+	  || status=1; \
+	$(MAKE) checks $(DITHER_CHECKS) || status=1; \
+	$(MAKE) check-floorplan-dither || status=1; \
 	exit $$status
 
 # Generated test cases
 # The committed cases must be what the generator and the model give now.
 .PHONY: check-cases
-check-cases:
+check-cases: check-cases-dither
 	python3 tests/gen_cases.py > /dev/null
 	git diff --exit-code --stat -- tests/cases
 
@@ -209,6 +289,9 @@ ci:
 	status=0; \
 	$(MAKE) check-cases || status=1; \
 	signoff run signoff/pahrump_demod.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci || status=1; \
+	$(MAKE) eco-dither-rtl || status=1; \
+	signoff run signoff/pahrump_demod_dither.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_dither \
+	  || status=1; \
 	$(MAKE) gp || status=1; \
 	$(MAKE) check-constraints || status=1; \
 	signoff run signoff/pahrump_demod.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff_early \
@@ -218,4 +301,4 @@ ci:
 
 .PHONY: clean
 clean:
-	rm -rf $(FLOW_WORK) build/signoff_ci build/signoff_early
+	rm -rf $(FLOW_WORK) build/signoff_ci build/signoff_ci_dither build/signoff_early build/eco

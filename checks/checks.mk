@@ -1,7 +1,7 @@
 # Project checks of the targets that signoff does not measure
 #
 # Included from the Makefile. Each target reads the flow's final results unless
-# CHECK_DB, CHECK_NETLIST, CHECK_SPEF or CHECK_GDS name other files, and fails
+# CHECK_DB, CHECK_NETLIST, CHECK_SPEF, CHECK_GDS or CHECK_BENCH name other files, and fails
 # the make on FAIL.
 
 CHECK_RESULTS ?= $(CURDIR)/build/flow/results/ihp-sg13g2/pahrump_demod/eco
@@ -9,6 +9,7 @@ CHECK_DB ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 CHECK_GDS ?= $(CHECK_RESULTS)/6_final.gds
+CHECK_BENCH ?= tb/pahrump_demod_tb.sv
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
 .PHONY: checks check-power check-reset check-topmetal2 check-gating check-scan check-views
@@ -22,7 +23,7 @@ checks:
 	exit $$status
 
 check-power:
-	python3 checks/power_ratios.py --db $(CHECK_DB) --spef $(CHECK_SPEF)
+	python3 checks/power_ratios.py --db $(CHECK_DB) --spef $(CHECK_SPEF) --bench $(CHECK_BENCH)
 
 check-reset:
 	python3 checks/reset_x.py --netlist $(CHECK_NETLIST)

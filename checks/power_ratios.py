@@ -60,14 +60,14 @@ def wrap(netlist, work):
     return target
 
 
-def build_bench(netlist, work, models):
+def build_bench(netlist, work, models, testbench):
     objects = work / "bench"
     # With modules inlined, tracing the netlist stops release 5.046 in
     # V3Localize as well.
     command = ["verilator", "--cc", "--exe", "--build", "--timing", "--trace-saif", "-fno-inline", "-j", "4",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
                "--top-module", "pahrump_demod_tb", "-Mdir", str(objects), "-o", "power_bench",
-               str(HERE / "power_window.vlt"), str(ROOT / "tb/pahrump_demod_tb.sv")]
+               str(HERE / "power_window.vlt"), str(testbench)]
     command += [str(path) for path in models + sram_models()]
     command += [str(wrap(netlist, work)), str(HERE / "power_main.cpp")]
     run(command, work, timeout=1800)
@@ -170,6 +170,8 @@ def main():
     parser.add_argument("--spef", type=Path, default=RESULTS / "6_final.spef")
     parser.add_argument("--placement", action="store_true",
                         help="estimate parasitics from placement instead of reading a SPEF (placed database only)")
+    parser.add_argument("--bench", type=Path, default=ROOT / "tb/pahrump_demod_tb.sv",
+                        help="testbench, with the cases it reads")
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/power")
     parser.add_argument("--open-gates", action="store_true",
                         help="simulate with every clock gate held open; the check must then fail")
@@ -204,7 +206,9 @@ def main():
         netlist = netlist_from(args.netlist or database, work)
         models = cell_models(netlist, work)
         simulated = open_gates(netlist, work / "open_gates.v") if args.open_gates else netlist
-        bench = build_bench(simulated, work, models)
+        if not args.bench.is_file():
+            raise CheckError(f"{args.bench} not found")
+        bench = build_bench(simulated, work, models, args.bench.resolve())
 
         with ThreadPoolExecutor(max_workers=3) as pool:
             runs = dict(zip(RUNS, pool.map(lambda test: simulate(bench, work, test), RUNS)))

@@ -261,3 +261,91 @@ signs, the macro area of 919,290 um2, the SRAM read path, the
 register-to-register, ADC input and stream output budgets, the IR drop of a
 TopMetal1 grid, the clock tree fanout of eight and the share of gated
 flops.
+
+Release 1.1 ECO
+---------------
+
+The plan of the release 1.1 ECO (the dither register's reset value, see
+the specification's Release 1.1 ECO section and ``runs/07_dither_eco.rst``)
+was reviewed in the same way, from the specification, the interface and the
+plan alone. Resets of each domain alone and together, scan shift and
+capture, the ring's configuration handshake and every offset gain g were
+worked through. No serious fault was found. The minor ones and their fixes
+are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-22
+     - The plan said the scan link keeps its 1.0 timing. After the change
+       a flop's Q drives only the new inverter and the next scan input,
+       so bits 12, 14 and 15 drop from about 24.5 to 9.2 fF and their
+       fast-corner clock-to-Q falls by about 33 ps (Liberty), which eats
+       into the scan link's hold slack.
+     - low
+     - Claim withdrawn. The ECO stage prints setup and hold through every
+       changed pin before and after the change, with scan_en free, so
+       the scan links are included.
+     - ECO stage lines FLW-0912, sign-off slack check in mode ``shift``
+       at the fast corner
+   * - DR-23
+     - "The nearest decap" gave no tie-break, so two pins (one flop's D
+       and Q, or two scan neighbours) could claim the same decap.
+     - low
+     - Each decap serves one inverter, pins taken bit by bit, nearest
+       first. The stage stops if a pin has no free decap within 30 um.
+     - ECO stage (FLW-0914), goals ``cells_removed`` = 26, ``[frozen]``
+       placement
+   * - DR-24
+     - The plan let a decap beside new Metal1 give way to plain fill,
+       but the goals allowed exactly 26 removed cells, so the plan's own
+       fallback would fail them.
+     - low
+     - A decap beside new Metal1 now stops the stage, and
+       ``nets_rerouted`` is stated as a ceiling. The stage lists the 52
+       nets by name.
+     - ``eco/dither_reset/decap_check.tcl`` (fault
+       ``decap_beside_metal1``), goals
+   * - DR-25
+     - The specification and the model still gave the reset value as 1,
+       and the plan did not say that the 1.1 bench is checked against
+       the model with the new value. A one-bit error in the new value
+       would have had no test.
+     - low
+     - The specification gives each release's value (Offset estimate,
+       the reset table, Phase walk with 1.1's full table). The 1.1 cases
+       come from ``Demod(dither_reset=DITHER_RESET_BALANCED)``.
+     - testbench on the patched copy with ``tests/cases_dither``, fault
+       ``dither_reset_bit``
+   * - DR-26
+     - The plan left the hand-off undefined: which views come from the
+       ECO database, whether power and IR are measured again, and which
+       scan chain positions hold an inverted register bit.
+     - low
+     - Every view of 1.1 is written from the ECO database, and the 1.1
+       sign-off measures power and IR again. The integration notes list
+       the chain positions of the dither register, with the inverted
+       ones marked.
+     - ``make views-dither``, the views check, scan shift on the ECO
+       netlist
+   * - DR-27
+     - The 13 flops keep names that end in ``$_DFFE_PN0P_``, which read as
+       reset-to-0, while bit 0's reads ``$_DFFE_PN1P_``.
+     - low
+     - Names kept, because the frozen placement and clock tree compare
+       cells by name. The integration notes state the inversion, and the
+       equivalence check maps the flops against the resynthesized 1.1
+       RTL.
+     - sign-off ``equiv`` and ``rtl`` checks of the 1.1 configuration
+
+Checked without a fault: reset values after each reset alone and together,
+what a shift of all zeros and all ones loads, the configuration path, the
+first draw at every g (from 1 it is zero at every g), the walk at every g
+and bin counts 1 to 256 against random bits, the clock-to-Q and inverter
+delays, and the sizes of ``sg13g2_inv_2`` and ``sg13g2_decap_4``.

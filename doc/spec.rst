@@ -140,12 +140,12 @@ saturation.
 
 The dither comes from a 31-bit linear feedback shift register x with the
 polynomial x^31 + x^28 + 1. One step is x = {x[29:0], x[30] ^ x[27]}. A core
-reset sets x to 1. For every bin that closes, in any mode, x first advances
+reset sets x to 0x2545F491 in release 1.1 and to 1 in release 1.0. For every bin that closes, in any mode, x first advances
 by 20 steps, and the update of that bin then uses u_I = x[g-1:0] and
 u_Q = x[g+9:10]. The 20 new bits are each the XOR of two older bits, so the
-advance is one level of logic. For a few million steps after the reset the
-register gives too few ones, which adds to the phase walk at high g (see
-Phase walk below).
+advance is one level of logic. From 1, the register gives too few ones for
+a few million steps after the reset, which adds to the phase walk at high g
+(see Phase walk below). Release 1.1's reset value removes that excess.
 
 Then e' is renormalized downward, with m the larger of ``|e'_I|`` and
 ``|e'_Q|``:
@@ -252,7 +252,7 @@ which the 64-bit word does not have, so the system software has to allow
 for it.
 
 The table gives the rms walk in radians after 1,000 and after 10,000
-tracked pulses from a core reset, for the block as built. Each figure is
+tracked pulses from a core reset, for release 1.0. Each figure is
 the mean over 10 runs (seeds 1 to 10) of the rms over 32 bins of the
 unwrapped phase less a floating-point exponential average of the same
 integer products. Every bin has ``|v|`` = 4,000 and a constant differential
@@ -285,8 +285,8 @@ relatively up to twice as coarse, which matches the step from 40 dB to
 20 dB in the table.
 
 At high g and with few bins per pulse, part of the walk in the table comes
-from the dither register rather than from the width of e. The register is
-reset to 1 and has only two feedback taps, so ones spread through it
+from the dither register rather than from the width of e. In release 1.0 the register is
+reset to 1, and it has only two feedback taps, so ones spread through it
 slowly. Only 22% of its new bits are ones in steps 256 to 511, 44% in
 steps 4,096 to 8,191 and 49.87% in steps 2^20 to 2^21. The shortfall is
 uneven. It falls mostly on certain positions of each 20-bit draw (x[19],
@@ -306,7 +306,7 @@ above:
 ====================================  =============  =============
 dither                                g = 10         g = 7
 ====================================  =============  =============
-register reset to 1 (the RTL)         0.342 / 1.658  0.061 / 0.192
+register reset to 1 (release 1.0)    0.342 / 1.658  0.061 / 0.192
 independent u_I and u_Q               0.176 / 1.216  0.045 / 0.154
 u_Q independent                       0.166 / 1.181  0.052 / 0.167
 u_I independent                       0.338 / 1.654  0.059 / 0.189
@@ -315,7 +315,7 @@ pulses taken in a random order        0.169 / 1.557  0.048 / 0.195
 top half of the bits independent      0.174 / 1.215  0.048 / 0.151
 bottom half of the bits independent   0.338 / 1.644  0.060 / 0.183
 31 steps per bin instead of 20        0.254 / 1.358  0.054 / 0.148
-register reset to 0x2545F491          0.166 / 1.273  0.051 / 0.161
+reset to 0x2545F491 (release 1.1)    0.166 / 1.273  0.051 / 0.161
 register started at random            0.166 / 1.166  0.043 / 0.167
 ====================================  =============  =============
 
@@ -350,10 +350,24 @@ after state 1 shows a per-bin imbalance of u_Q beyond that of random bits
 (1.75 times what independent draws give, against at most 1.37 in the
 others).
 
-With this reset value the g = 10 row of the table would read 0.343 / 2.68,
-0.261 / 2.37, 0.166 / 1.27, 0.111 / 0.85 and 0.041 / 0.40 rad. The model
-keeps 1 as its default, as the RTL does, and takes the other value as an
-option, ``Demod(dither_reset=DITHER_RESET_BALANCED)``.
+Release 1.1 resets the register to this value. Its walk, in the layout of
+the table above, is:
+
+======  ============  ============  ============  ============  ============
+g       20 dB         30 dB         40 dB         50 dB         no noise
+======  ============  ============  ============  ============  ============
+4       0.013 / 0.04  0.010 / 0.04  0.006 / 0.02  0.007 / 0.02  0.007 / 0.02
+5       0.023 / 0.09  0.016 / 0.07  0.012 / 0.04  0.012 / 0.04  0.012 / 0.04
+6       0.049 / 0.18  0.040 / 0.15  0.024 / 0.08  0.025 / 0.08  0.020 / 0.07
+7       0.106 / 0.33  0.077 / 0.30  0.051 / 0.16  0.053 / 0.17  0.029 / 0.09
+8       0.179 / 0.61  0.145 / 0.51  0.094 / 0.31  0.089 / 0.32  0.039 / 0.14
+9       0.249 / 1.31  0.200 / 1.22  0.115 / 0.65  0.105 / 0.57  0.043 / 0.23
+10      0.343 / 2.68  0.261 / 2.37  0.166 / 1.27  0.111 / 0.85  0.041 / 0.40
+======  ============  ============  ============  ============  ============
+
+The model keeps 1 as its default, as release 1.0 does, and takes release
+1.1's value as an option, ``Demod(dither_reset=DITHER_RESET_BALANCED)``.
+The 1.1 test cases are generated with it.
 
 These figures come from ``model/walk_study.py``, which runs the tracking
 path of the model over many bins at once with numpy. The check
@@ -528,7 +542,8 @@ cleared                pipeline valid bits, pulse state, word,     ring register
                        gate and bin counters, pulse count,         ``update_refused``, status mirror,
                        dropped-trigger count, working              ring side of the status handshake
                        configuration (to its defaults), core side
-                       of both handshakes
+                       of both handshakes, dither register (to
+                       its reset value)
 kept                   SRAM contents, status snapshot register,    configuration holding register, the whole
                        the whole ring side                         core, including a pulse in progress
 running pulse          ends at once, ``m_axis_tvalid`` falls with  continues unchanged

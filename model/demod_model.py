@@ -340,8 +340,7 @@ class BinTrace:
 
 class Demod:
     def __init__(self, dither_reset: int = DITHER_RESET) -> None:
-        # dither_reset other than DITHER_RESET is a study option the RTL
-        # does not have (model/walk_study.py).
+        # DITHER_RESET is release 1.0, DITHER_RESET_BALANCED release 1.1
         if not 0 < dither_reset <= DITHER_MASK:
             raise ValueError("the dither reset value is a nonzero 31-bit state")
         self.dither_reset = dither_reset

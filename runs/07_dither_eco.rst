@@ -28,11 +28,13 @@ swap to ``sg13g2_sdfbbp_1``, which would reroute every net of the flop,
 its clock leaf and reset included.
 
 Places. Each inverter takes the sites of the ``sg13g2_decap_4`` nearest to
-the flop pin that it serves, between 1.8 and 24 um away. An inverter is as
-wide as the decap, so no cell moves and nothing is refilled. The decap
-check of 1.0 (``flow/decap.tcl``) is repeated on the rerouted layout, and a
-decap that new Metal1 comes too near gives way to plain fill. We expect
-none, because the router now sees the decaps.
+the flop pin that it serves, between 1.8 and 24 um away. Each decap serves
+one inverter, taken bit by bit, D before Q, and the stage stops if a pin
+has no free decap within 30 um. An inverter is as wide as the decap, so no
+cell moves and nothing is refilled. The decap check of 1.0
+(``flow/decap.tcl``) is repeated on the rerouted layout, and a decap that
+new Metal1 comes too near stops the stage. We expect none, because the
+router now sees the decaps.
 
 Nets. The 13 D nets and 13 Q nets are routed again, with an incremental
 global route and a detailed route, and 26 new short nets join flops and
@@ -48,7 +50,10 @@ Timing. Before the change the touched paths have at least 2.43 ns of
 setup slack through Q and 4.97 ns at D (slow corner), and at least
 0.14 ns of hold slack (fast corner), from sign-off's own parasitics of run
 06. One inverter delay fits in that, so the stage repairs nothing and
-stops with an error if timing misses.
+stops with an error if timing misses. The lighter load on each flop's Q
+makes the scan link from it about 33 ps faster at the fast corner, so the
+stage prints setup and hold through every changed pin, scan links
+included, before and after the change.
 
 Goals set from the plan:
 
@@ -65,3 +70,10 @@ nets_rerouted    104    26 nets with new pins, 26 new nets, and as many
 
 ``[frozen]`` keeps ports, pins, pin order, outline, clock tree and
 placement, with the 26 decaps as its only exceptions.
+
+The plan was then reviewed from the specification, the interface and the
+plan alone (``doc/design_review.rst``, DR-22 to DR-27). The review found
+no serious fault. The tie-break between decaps, the stop on a decap beside
+new Metal1, the per-pin slack lines and the list of the 52 nets came from
+it, and so did the documents' reset values and the chain positions in the
+integration notes. The goals did not change.

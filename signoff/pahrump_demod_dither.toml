@@ -125,3 +125,85 @@ scheme = "qualified"
 from = ["u_ring.config_hold"]
 reason = "configuration holding register, written only while no update is pending and read by the core only at a trigger accepted with its synchronized request high"
 
+# Faults for the project's own checks
+[[fault]]
+name = "model_p_wraps"
+patch = "tests/faults/model_p_wrap.patch"
+command = "python3 model/test_model.py"
+says = "FAIL p_saturation"
+
+[[fault]]
+name = "floorplan_routes_on_topmetal2"
+patch = "tests/faults/floorplan_top_layer.patch"
+command = "FLOW_DATABASE=build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.odb openroad -python -no_init -exit flow/check_floorplan.py"
+says = "FLOORPLAN CHECK FAIL"
+needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/base/2_floorplan.odb", "build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.odb"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/scan/scan_shift.py build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.v --cut-link 3 --write build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.v"
+command = "python3 tests/scan/scan_shift.py build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.v"
+says = "scan shift: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.v", "build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.odb"]
+
+[[fault]]
+name = "flops_ungated"
+build = "DB=build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.odb OUT=build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.odb openroad -no_init -exit checks/ungate_flops.tcl"
+command = "DB=build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.odb openroad -no_init -exit checks/gated_flops.tcl"
+says = "gated flops: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.odb"]
+
+[[fault]]
+name = "topmetal2_straps"
+build = "/opt/eda/bin/python3 checks/topmetal2.py build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.gds --write-fault build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.gds"
+command = "/opt/eda/bin/python3 checks/topmetal2.py build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.gds"
+says = "places under 5.0 um"
+needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.gds"]
+
+[[fault]]
+name = "clock_gates_open"
+build = "python3 checks/power_ratios.py --netlist build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.v --open-gates --write build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.v"
+command = "python3 checks/power_ratios.py --db build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.odb --netlist build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.v --spef build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.spef --bench build/eco/dither_reset/tb/pahrump_demod_tb.sv"
+says = "idle power is"
+needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.v", "build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.odb", "build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.spef", "build/eco/dither_reset/tb/pahrump_demod_tb.sv"]
+
+[[fault]]
+name = "tvalid_unreset"
+build = "python3 checks/reset_x.py --netlist build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.v --unreset m_axis_tvalid --write build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.v"
+command = "python3 checks/reset_x.py --netlist build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.v"
+says = "m_axis_tvalid unknown in"
+needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.v"]
+
+[[fault]]
+name = "fast_view_from_slow"
+build = "cp build/views_dither/pahrump_demod_slow.lib build/views_dither/pahrump_demod_fast.lib"
+command = "/opt/eda/bin/python3 checks/views.py build/views_dither"
+says = "fast view is not faster"
+needs = ["build/views_dither/pahrump_demod.lef", "build/views_dither/pahrump_demod.gds", "build/views_dither/pahrump_demod.v", "build/views_dither/pahrump_demod_slow.lib", "build/views_dither/pahrump_demod_fast.lib", "build/views_dither/pahrump_demod_slow.spef", "build/views_dither/pahrump_demod_fast.spef", "build/views_dither/pahrump_demod.func.sdc", "build/views_dither/pahrump_demod.shift.sdc"]
+
+[[fault]]
+name = "views_sdc_copied"
+build = "cp constraints/pahrump_demod.func.sdc build/views_dither/pahrump_demod.func.sdc"
+command = "/opt/eda/bin/python3 checks/views.py build/views_dither"
+says = "does not stand alone"
+needs = ["build/views_dither/pahrump_demod.lef", "build/views_dither/pahrump_demod.gds", "build/views_dither/pahrump_demod.v", "build/views_dither/pahrump_demod_slow.lib", "build/views_dither/pahrump_demod_fast.lib", "build/views_dither/pahrump_demod_slow.spef", "build/views_dither/pahrump_demod_fast.spef", "build/views_dither/pahrump_demod.func.sdc", "build/views_dither/pahrump_demod.shift.sdc"]
+
+[[fault]]
+name = "pin_order_edited"
+build = "sed -i 's/Metal3/Metal4/' doc/pin_order.rst"
+command = "/opt/eda/bin/python3 checks/views.py build/views_dither"
+says = "differs from the LEF"
+needs = ["build/views_dither/pahrump_demod.lef", "build/views_dither/pahrump_demod.gds", "build/views_dither/pahrump_demod.v", "build/views_dither/pahrump_demod_slow.lib", "build/views_dither/pahrump_demod_fast.lib", "build/views_dither/pahrump_demod_slow.spef", "build/views_dither/pahrump_demod_fast.spef", "build/views_dither/pahrump_demod.func.sdc", "build/views_dither/pahrump_demod.shift.sdc"]
+
+[[fault]]
+name = "decap_cell_unknown"
+patch = "tests/faults/decap_capacitance_cell.patch"
+command = "python3 flow/decap_capacitance/decap_capacitance.py"
+says = "FAIL, no cell sg13g2_decap_5"
+
+[[fault]]
+name = "decap_beside_metal1"
+build = "DB=build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.odb OUT=build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.odb openroad -no_init -exit tests/faults/decap_beside_metal1.tcl"
+command = "DECAP_CHECK_DB=build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.odb openroad -no_init -exit eco/dither_reset/decap_check.tcl"
+says = "decaps beside routed Metal1"
+needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.odb"]

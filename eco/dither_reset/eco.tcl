@@ -82,6 +82,10 @@ proc nearest_decap {x y} {
   return [list $best $best_distance]
 }
 
+# Each decap serves one inverter, nearest first, and none may lie further
+# than this from its pin
+set max_distance 30.0
+
 set taken {}
 set dbu [$block getDbUnitsPerMicron]
 set edits {}
@@ -90,6 +94,9 @@ foreach bit $bits {
   foreach pin {D Q} {
     lassign [[$register findITerm $pin] getAvgXY] found x y
     lassign [nearest_decap $x $y] decap distance
+    if {$distance > $max_distance * $dbu} {
+      utl::error FLW 914 "ECO: no free decap within $max_distance um of bit $bit's $pin pin"
+    }
     lappend edits [list $bit $pin [$decap getName] [$decap getLocation] [$decap getOrient]]
     utl::info FLW 904 [format "ECO: bit %d %s inverter in place of %s at (%.2f, %.2f), %.2f um from the pin" \
       $bit $pin [$decap getName] {*}[lmap c [$decap getLocation] {expr {double($c) / $dbu}}] \
@@ -102,8 +109,35 @@ if {$plan_only} {
 
 # Timing before
 proc worst_slack {min_max scene} {
-  set path [lindex [find_timing_paths -path_delay $min_max -scenes $scene] 0]
-  return [get_property $path slack]
+  set worst ""
+  foreach path [find_timing_paths -path_delay $min_max -scenes $scene] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Slack through each changed flop's pins, the scan link included, since the
+# flow's SDC leaves scan_en free
+proc bit_slacks {when} {
+  foreach bit $::bits {
+    set register [sta::db_inst_to_sta [dict get $::registers $bit]]
+    foreach pin {D Q} {
+      set sta_pin [get_pins -of_objects $register -filter "name == $pin"]
+      if {$pin eq "D"} {
+        set paths [list max slow -to min fast -to]
+      } else {
+        set paths [list max slow -through min fast -through]
+      }
+      set figures {}
+      foreach {min_max scene through} $paths {
+        lappend figures [get_property [lindex [find_timing_paths -path_delay $min_max -scenes $scene $through $sta_pin] 0] slack]
+      }
+      utl::info FLW 912 [format "ECO, %s: bit %d %s, setup %.3f (slow), hold %.3f (fast)" $when $bit $pin {*}$figures]
+    }
+  }
 }
 
 proc read_extracted {db_file prefix} {
@@ -116,6 +150,7 @@ proc read_extracted {db_file prefix} {
 }
 
 read_extracted $::env(ECO_DB_IN) $results/before
+bit_slacks before
 utl::info FLW 905 [format "ECO, before: setup %.3f (slow), hold %.3f (fast) %.3f (slow)" \
   [worst_slack max slow] [worst_slack min fast] [worst_slack min slow]]
 
@@ -140,6 +175,7 @@ foreach edit $edits {
   set old_net [$register_pin getNet]
   set new_net [odb::dbNet_create $block $name]
   dict set touched [$old_net getName] $old_net
+  utl::info FLW 915 "ECO: bit $bit $pin, net [$old_net getName] routed again, net $name new"
   if {$pin eq "D"} {
     $register_pin disconnect
     [$cell findITerm A] connect $old_net
@@ -183,177 +219,11 @@ if {$antenna_nets} {
   utl::error FLW 908 "ECO: $antenna_nets nets break the antenna rule after the reroute"
 }
 
-# Decaps beside the new wiring
-# The check of flow/decap.tcl, on the rerouted layout: a decap whose Metal1
-# fingers come within the Metal1 space of routed signal Metal1 gives way to
-# plain fill.
-set tech [$db getTech]
-# Signal Metal1 by row and 10 um column
-# The decaps go in after detailed routing, so the router never kept its
-# Metal1 clear of them. A decap is taken out again wherever signal Metal1
-# (a wire, patch or via landing) comes within the Metal1 space of its own
-# Metal1, and the gap is left to plain fill.
-set metal1 [$tech findLayer Metal1]
-set space [$metal1 getSpacing]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set row_origin [lindex [[lindex [$block getRows] 0] getOrigin] 1]
-foreach row [$block getRows] {
-  set row_origin [expr {min($row_origin, [lindex [$row getOrigin] 1])}]
-}
-set column [expr {10 * $dbu}]
-
-proc add_shape {x0 y0 x1 y1} {
-  upvar #0 row_height row_height row_origin row_origin column column shapes shapes
-  set row_first [expr {($y0 - $row_origin) / $row_height}]
-  set row_last [expr {($y1 - $row_origin) / $row_height}]
-  for {set row $row_first} {$row <= $row_last} {incr row} {
-    for {set bin [expr {$x0 / $column}]} {$bin <= $x1 / $column} {incr bin} {
-      dict lappend shapes $row,$bin [list $x0 $y0 $x1 $y1]
-    }
-  }
-}
-
-set shapes {}
-set path_iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  $path_iterator begin [$net getWire]
-  while {[$path_iterator getNextPath $path]} {
-    while {[$path_iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {![$shape isVia]} {
-        if {[$shape getTechLayer] eq $metal1} {
-          add_shape [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-        }
-        continue
-      }
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      lassign [$shape getViaXY] x y
-      foreach box [$via getBoxes] {
-        if {[$box getTechLayer] ne $metal1} continue
-        add_shape [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
-      }
-    }
-  }
-}
-
-# Decap Metal1 between the rails
-# The rails lie on the power grid's own followpins, which the router already
-# kept clear, so only the fingers between them are held to the routed Metal1.
-proc finger_boxes {master} {
-  set boxes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] eq $::metal1} {
-          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-  }
-  set width [$master getWidth]
-  set height [$master getHeight]
-  set bottom 0
-  set top $height
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x0 > 0 || $x1 < $width} continue
-    if {$y0 <= 0} {
-      set bottom [expr {max($bottom, $y1)}]
-    }
-    if {$y1 >= $height} {
-      set top [expr {min($top, $y0)}]
-    }
-  }
-  set fingers {}
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    set y0 [expr {max($y0, $bottom)}]
-    set y1 [expr {min($y1, $top)}]
-    if {$y1 > $y0} {
-      lappend fingers [list $x0 $y0 $x1 $y1]
-    }
-  }
-  return $fingers
-}
-
-proc blocked {inst} {
-  upvar #0 space space row_height row_height row_origin row_origin column column shapes shapes
-  set master [$inst getMaster]
-  set width [$master getWidth]
-  set height [$master getHeight]
-  set bbox [$inst getBBox]
-  set orient [$inst getOrient]
-  set row [expr {([$bbox yMin] - $row_origin) / $row_height}]
-  foreach finger [dict get $::fingers [$master getName]] {
-    lassign $finger x0 y0 x1 y1
-    if {$orient in {MY R180}} {
-      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
-    }
-    if {$orient in {MX R180}} {
-      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
-    }
-    set x0 [expr {[$bbox xMin] + $x0 - $space}]
-    set x1 [expr {[$bbox xMin] + $x1 + $space}]
-    set y0 [expr {[$bbox yMin] + $y0 - $space}]
-    set y1 [expr {[$bbox yMin] + $y1 + $space}]
-    for {set bin [expr {$x0 / $column}]} {$bin <= $x1 / $column} {incr bin} {
-      if {![dict exists $shapes $row,$bin]} continue
-      foreach shape [dict get $shapes $row,$bin] {
-        lassign $shape sx0 sy0 sx1 sy1
-        if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-set decap_masters {}
-set fingers {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {![string match sg13g2_decap_* [$master getName]]} continue
-    lappend decap_masters $master
-    dict set fingers [$master getName] [finger_boxes $master]
-  }
-}
-
-set plain_fill [list [$db findMaster sg13g2_fill_2] [$db findMaster sg13g2_fill_1]]
-set swapped 0
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] ni $decap_masters || ![blocked $inst]} continue
-  lassign [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax]] x y x_end
-  set orient [$inst getOrient]
-  set name [$inst getName]
-  odb::dbInst_destroy $inst
-  set part 0
-  foreach master $plain_fill {
-    while {$x + [$master getWidth] <= $x_end} {
-      set fill [odb::dbInst_create $block $master ${name}_fill$part]
-      $fill setOrient $orient
-      $fill setLocation $x $y
-      $fill setPlacementStatus PLACED
-      set x [expr {$x + [$master getWidth]}]
-      incr part
-    }
-  }
-  incr swapped
-  utl::info FLW 909 "ECO: decap $name replaced by plain fill beside routed Metal1"
-}
-utl::info FLW 910 "ECO: $swapped decaps replaced by plain fill"
-global_connect
-check_placement -verbose
-
 # Results
 write_db $results/6_final.odb
+exec env DECAP_CHECK_DB=$results/6_final.odb openroad -no_init -exit [file join $eco_dir decap_check.tcl] \
+  >& $results/decap_check.log
+utl::info FLW 917 "ECO: [exec grep FLW-0916 $results/decap_check.log]"
 file copy -force [file join [file dirname $::env(ECO_DB_IN)] 6_final.sdc] $results/6_final.sdc
 write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
 source /opt/orfs/flow/scripts/deleteRoutingObstructions.tcl
@@ -370,22 +240,7 @@ set setup [worst_slack max slow]
 set hold_fast [worst_slack min fast]
 set hold_slow [worst_slack min slow]
 utl::info FLW 911 [format "ECO, after: setup %.3f (slow), hold %.3f (fast) %.3f (slow)" $setup $hold_fast $hold_slow]
-foreach bit $bits {
-  set register [sta::db_inst_to_sta [dict get $registers $bit]]
-  foreach pin {D Q} {
-    set sta_pin [get_pins -of_objects $register -filter "name == $pin"]
-    if {$pin eq "D"} {
-      set paths [list max slow -to min fast -to]
-    } else {
-      set paths [list max slow -through min fast -through]
-    }
-    set figures {}
-    foreach {min_max scene through} $paths {
-      lappend figures [get_property [lindex [find_timing_paths -path_delay $min_max -scenes $scene $through $sta_pin] 0] slack]
-    }
-    utl::info FLW 912 [format "ECO: bit %d %s, setup %.3f (slow), hold %.3f (fast)" $bit $pin {*}$figures]
-  }
-}
+bit_slacks after
 puts "---- dither ECO, setup at the slow corner"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 puts "---- dither ECO, hold at the fast corner"

@@ -272,6 +272,8 @@ def main():
                         help="leave the SCD pin of one flop of CHAIN open; the check must then fail")
     parser.add_argument("--write", type=Path, metavar="NETLIST",
                         help="with --cut-link, write the damaged netlist there and stop")
+    parser.add_argument("--positions", metavar="REGEX",
+                        help="also list the chain positions of the flops whose names match")
     args = parser.parse_args()
 
     pdk = args.pdk or Path(os.environ.get("PDK_ROOT", DEFAULT_PDK))
@@ -323,6 +325,13 @@ def main():
             failures.append(f"chain {chain} has flops on {', '.join(sorted(map(str, clocks - {expected})))}")
         if flops and FIRST_STAGE.search(flops[-1]):
             failures.append(f"chain {chain} ends on synchronizer stage {flops[-1]}")
+    if args.positions:
+        pattern = re.compile(args.positions)
+        print("chain  from scan_in  to scan_out  flop")
+        for chain, flops in chains.items():
+            for index, flop in enumerate(flops):
+                if pattern.search(flop):
+                    print(f"{chain:5d}  {index + 1:11d}  {len(flops) - index:11d}  {flop}")
     unenabled = [flop for flop in design.scan_flops
                  if design.source_port(netlist.instances[flop][1].get("SCE")) != "scan_en"]
     if unenabled:
