@@ -127,6 +127,12 @@ reason = "configuration holding register, written only while no update is pendin
 
 # Faults for the project's own checks
 [[fault]]
+name = "dither_reset_bit"
+patch = "tests/faults/dither_reset_bit.patch"
+build = "make eco-dither-rtl"
+fails = "bench"
+
+[[fault]]
 name = "model_p_wraps"
 patch = "tests/faults/model_p_wrap.patch"
 command = "python3 model/test_model.py"

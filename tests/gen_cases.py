@@ -1090,6 +1090,31 @@ def run_reset() -> Run:
         targets_p = [dm.phasor(3300, 0.3 * b + 0.1 * pulse) for b in range(pending.bins)]
         run.send_pulse(words_for(pending, targets_p, seed=1010 + pulse))
     run.check_status()
+
+    # Release 1.0's cases end here, as they were released.
+    if Run.dither_reset == dm.DITHER_RESET:
+        return run
+
+    # core reset alone in mid-pulse while tracking at the highest offset gain,
+    # then the same configuration again. The offset estimates take in the
+    # dither, so the angles of the second to fourth tracking pulses after the
+    # reset show whether the dither register restarted at this reset.
+    high = config(gate_delay=3, bins=128, k_log2=0, offset_gain=10)
+    rng = random.Random(19)
+    targets_h = [dm.phasor(rng.uniform(1500, 6000), rng.uniform(-3, 3)) for _ in range(high.bins)]
+    run.configure(high)
+    for pulse in range(3):
+        run.send_pulse(words_for(high, targets_h, noise=10.0, seed=1060 + pulse))
+    words = words_for(high, targets_h, noise=10.0, seed=1063)
+    run.wait_accept()
+    run.drive(True, True, words[0])
+    for word in words[1:90]:
+        run.drive(True, word=word)
+    run.core_reset()
+    run.configure(high)
+    for pulse in range(6):
+        run.send_pulse(words_for(high, targets_h, noise=10.0, seed=1070 + pulse))
+    run.check_status()
     return run
 
 

@@ -122,8 +122,14 @@ proc worst_slack {min_max scene} {
 # Slack through each changed flop's pins, the scan link included, since the
 # flow's SDC leaves scan_en free
 proc bit_slacks {when} {
+  set cells {}
+  foreach cell [get_cells u_diffrot/dither8*] {
+    if {[regexp {dither8\\?\[(\d+)\\?\]} [get_full_name $cell] -> bit]} {
+      dict set cells $bit $cell
+    }
+  }
   foreach bit $::bits {
-    set register [sta::db_inst_to_sta [dict get $::registers $bit]]
+    set register [dict get $cells $bit]
     foreach pin {D Q} {
       set sta_pin [get_pins -of_objects $register -filter "name == $pin"]
       if {$pin eq "D"} {
