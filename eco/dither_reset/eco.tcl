@@ -12,6 +12,8 @@ set flow_dir [file join $eco_dir .. .. flow]
 file mkdir $results $reports
 
 set platform /opt/orfs/flow/platforms/ihp-sg13g2
+set ::env(REPORTS_DIR) $reports
+source /opt/orfs/flow/scripts/util.tcl
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -172,8 +174,8 @@ foreach edit $edits {
   set register [dict get $registers $bit]
   set decap [$block findInst $decap_name]
   odb::dbInst_destroy $decap
-  set name u_diffrot/dither_reset_${pin}_$bit
-  set cell [odb::dbInst_create $block $inverter $name]
+  set name u_diffrot/dither_reset_[string tolower $pin]_$bit
+  set cell [odb::dbInst_create $block $inverter ${name}_inverter]
   $cell setOrient $orient
   $cell setLocation {*}$location
   $cell setPlacementStatus PLACED
