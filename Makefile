@@ -236,7 +236,7 @@ check-floorplan: gp
 # targets against 1.0's floorplan database
 .PHONY: check-floorplan-dither
 check-floorplan-dither: gp eco-dither
-	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_DATABASE=$(DITHER_RESULTS)/6_final.odb \
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_DATABASE=../dither/6_final.odb \
 	  openroad -python -no_init -exit flow/check_floorplan.py
 
 .PHONY: timing-place

@@ -27,7 +27,10 @@ SDC          constraints of the functional mode (``func``) and of scan shift
              (``shift``), written from the routed block
 ===========  ==================================================================
 
-``make views`` writes them to ``build/views``, each Liberty view in an
+``make views`` writes release 1.0's views to ``build/views`` and ``make
+views-dither`` release 1.1's, from the ECO's database, to
+``build/views_dither``. Release 1.1 keeps 1.0's ports, pins, pin order and
+outline. ``make views`` writes each Liberty view in an
 OpenROAD session with only its own corner loaded, and ``make check-views``
 holds them to one port list and one outline. Each mode's SDC is written by OpenSTA from the routed block with
 its clock tree built, so every value is resolved, each port budget counts
@@ -227,14 +230,22 @@ Fed this way, the block's own static drop on the full-load workload is
 2.80 mV (0.23% of 1.2 V) on the worse rail (sign-off on run 06), which
 leaves almost all of the 3% to the chip.
 
-The block's fill holds 80,257 of the kit's decap cells (8,083
-``sg13g2_decap_4`` and 72,174 ``sg13g2_decap_8``), placed after the last
-ECO round wherever no routed Metal1 comes near them. The Liberty gives
-them no capacitance. A small-signal simulation of the kit's cells at the
-slow corner gave about 17 fF and 34 fF each, or about 2.6 nF for the
-block, which the chip can count against the current step when the clock
-gates open at a trigger. They add about 0.06 mW of leakage at the typical
-corner.
+The block's fill holds 80,257 of the kit's decap cells in release 1.0
+(8,083 ``sg13g2_decap_4`` and 72,174 ``sg13g2_decap_8``), placed after the
+last ECO round wherever no routed Metal1 comes near them, and 26
+``sg13g2_decap_4`` fewer in release 1.1, whose ECO inverters took their
+sites. The Liberty gives them no capacitance. ``make decap-capacitance``
+simulates one cell of each kind in ngspice with the kit's own transistor
+models and cell netlists (``flow/decap_capacitance``). At the typical corner
+(typical models, 1.20 V, 25 C) a ``decap_4`` gives 17.9 fF and a
+``decap_8`` 35.5 fF between VDD and VSS, 2.71 nF for the block. The slow
+corner (1.08 V, 125 C) gives 2.58 nF and the fast corner (1.32 V, -40 C)
+2.81 nF. This is the small-signal capacitance of the transistor gates at
+the DC supply, flat from 1 kHz to 1 GHz. It leaves out the cells' own
+Metal1 and contacts, the rails, the grid and the N-well junction, which the
+kit's netlists do not model. The chip can count it against the current step
+when the clock gates open at a trigger. The decaps add about 0.06 mW of
+leakage at the typical corner.
 
 Fill
 ----
@@ -283,8 +294,66 @@ chain  input            output            clock         flops
 8      ``scan_in[8]``   ``scan_out[8]``   ``ring_clk``  148
 =====  ===============  ================  ============  =====
 
+Both releases have these chains. Release 1.1 changes no link of them.
+
 The 4,322 scan flops are every flop of the block. All chains shift
 together, so a pattern takes 522 shift cycles, the longest chain, and one
 capture cycle. Loading one pattern while the previous one unloads, a test
 of P patterns takes about 523 P + 522 cycles at 25 MHz, or 21 us per
 pattern.
+
+Dither register in the chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dither register ``u_diffrot.dither8`` lies in chain 3. Where a bit
+resets to 1, its flop is a reset-to-0 scan flop that stores the inverse of
+the bit, with inverters on its D and Q sides. The chain links from the
+flop's own Q, so a 1 shifted into such a position loads a 0 into the
+register bit. That is bit 0 in release 1.0, and bits 0, 4, 7, 10, 12, 13,
+14, 15, 16, 18, 22, 24, 26 and 29 in release 1.1, whose ECO added the
+inverters of the last 13 and left their flops' names (ending in
+``$_DFFE_PN0P_``) as they were. Test patterns for 1.1 must be generated
+from 1.1's netlist. After a core reset all 31 flops hold 0 in both
+releases, so a shift right after a reset reads zeros from them.
+
+The positions count shift cycles from ``scan_in[3]`` and to
+``scan_out[3]`` (``python3 tests/scan/scan_shift.py NETLIST --positions
+dither8`` on run 06's final netlist, whose chains release 1.1 keeps):
+
+=========  ===========  ===  ================  ================
+from       to           bit  stored inverted,  stored inverted,
+scan_in    scan_out          release 1.0       release 1.1
+=========  ===========  ===  ================  ================
+31         492          16   no                yes
+32         491          3    no                no
+33         490          29   no                yes
+34         489          2    no                no
+35         488          13   no                yes
+65         458          0    yes               yes
+131        392          6    no                no
+132        391          25   no                no
+133        390          28   no                no
+134        389          17   no                no
+135        388          20   no                no
+141        382          12   no                yes
+142        381          9    no                no
+309        214          14   no                yes
+310        213          8    no                no
+311        212          11   no                no
+312        211          23   no                no
+313        210          22   no                yes
+326        197          18   no                yes
+327        196          15   no                yes
+328        195          26   no                yes
+329        194          5    no                no
+330        193          19   no                no
+348        175          30   no                no
+349        174          10   no                yes
+350        173          4    no                yes
+351        172          21   no                no
+365        158          24   no                yes
+366        157          27   no                no
+367        156          1    no                no
+368        155          7    no                yes
+=========  ===========  ===  ================  ================
+

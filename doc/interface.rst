@@ -179,6 +179,22 @@ Resets. At the ports this means:
   reads zero and ``ring_out`` is low. The core keeps running its pulses and
   beats.
 
+A core reset also restarts the offset estimate's dither register, which
+the ports do not show but which sets the phase values of the first
+tracking pulses after the reset:
+
+=======  ====================  ========================================
+release  dither reset value    effect
+=======  ====================  ========================================
+1.0      0x00000001            extra phase walk at some bin counts
+                               (specification, Phase walk)
+1.1      0x2545F491            walk as with an independent dither
+=======  ====================  ========================================
+
+The two releases give the same beats up to and including the first
+tracking pulse after a reset, which rotates with the seeded estimate, and
+differ from the second tracking pulse on in the low bits of the phase.
+
 Both resets must be held low for at least 160 ns with both clocks running.
 When a reset rises between two rising edges of its clock, the first two
 edges after it still belong to the reset and the third is the first at

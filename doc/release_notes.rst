@@ -1,5 +1,13 @@
-Pahrump-DEMOD release 1.0
-=========================
+Pahrump-DEMOD release notes
+===========================
+
+Release 1.1
+-----------
+
+RELEASE_1_1
+
+Release 1.0
+-----------
 
 Release 1.0 hands ``pahrump_demod`` to chip integration as a signed-off
 hard block in IHP SG13G2 at 120 MHz. Its figures come from run 06, one
@@ -10,7 +18,7 @@ passed with it. Later commits change documents and tests only, and nothing
 that the layout or the views are built from.
 
 What is delivered
------------------
+~~~~~~~~~~~~~~~~~
 
 Every view is rebuilt from a clean checkout with ``make views`` (it runs
 the flow and the ECO first), and ``make check-views`` holds them to one
@@ -35,7 +43,7 @@ delivered. The integration notes give the pin order, latency, scan chains,
 power figures and supply plan.
 
 Closed
-------
+~~~~~~
 
 Every check of the sign-off command passed in run 06 (30 checks, 10
 planted faults caught), with the specification's targets unrelaxed:
@@ -70,7 +78,7 @@ about 45,000 that the specification derives from the synthesized design at
 12 taps (section Size and power).
 
 Open
-----
+~~~~
 
 These items stand in ``signoff/pending`` under keys without a colon, so the
 sign-off command does not judge them.
@@ -100,7 +108,7 @@ is a simulation figure and not in the Liberty, and that the LEF gives no
 partial metal antenna areas.
 
 Not run
--------
+~~~~~~~
 
 * The kit's density rules, which the sign-off command does not run by
   default. A separate run with them on run 05's GDS failed on every

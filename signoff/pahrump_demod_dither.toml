@@ -13,30 +13,22 @@ odb = "$results/$final.odb"
 gds = "$results/$final.gds"
 
 # Only the inverters of the 13 changed register bits are new, each on the
-# sites of one decap cell, so that no other cell moves
+# sites of one decap cell. Fill and decap cells are not part of the frozen
+# placement, so the 26 decaps that give way need no exception.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/pahrump_demod/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-  "FILLER_214_1705", "FILLER_212_1712", "FILLER_214_1611", "FILLER_211_1630",
-  "FILLER_213_1741", "FILLER_215_1768", "FILLER_214_2093", "FILLER_212_2126",
-  "FILLER_215_1802", "FILLER_218_1814", "FILLER_213_1966", "FILLER_210_2007",
-  "FILLER_215_1924", "FILLER_217_1934", "FILLER_217_1829", "FILLER_220_1865",
-  "FILLER_217_1893", "FILLER_219_1923", "FILLER_219_1952", "FILLER_218_1971",
-  "FILLER_214_1666", "FILLER_217_1743", "FILLER_215_1880", "FILLER_210_1922",
-  "FILLER_219_1825", "FILLER_214_1871",
-]
-reason = "the 26 sg13g2_decap_4 cells nearest to the D and Q pins of the 13 dither register bits give their sites to the new inverters"
 
 # Figures of the ECO plan
 [[goal]]
 figure = "cells_added"
 min = 26
 max = 26
+# cells_removed counts no fill or decap cells, so the plan's 26 decaps
+# count 0 here, and no other cell may go
 [[goal]]
 figure = "cells_removed"
-min = 26
-max = 26
+max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -141,7 +133,7 @@ says = "FAIL p_saturation"
 [[fault]]
 name = "floorplan_routes_on_topmetal2"
 patch = "tests/faults/floorplan_top_layer.patch"
-command = "FLOW_DATABASE=build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.odb openroad -python -no_init -exit flow/check_floorplan.py"
+command = "FLOW_DATABASE=../dither/6_final.odb openroad -python -no_init -exit flow/check_floorplan.py"
 says = "FLOORPLAN CHECK FAIL"
 needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/base/2_floorplan.odb", "build/flow/results/ihp-sg13g2/pahrump_demod/dither/6_final.odb"]
 
