@@ -4,7 +4,87 @@ Pahrump-DEMOD release notes
 Release 1.1
 -----------
 
-RELEASE_1_1
+Release 1.1 is release 1.0 with one functional ECO. The offset estimate's
+dither register now resets to 0x2545F491 instead of 1. From 1, the
+register gives too few ones for a few million steps, and at some bin
+counts (16, 31, 32 and 64, for example) the phase then walks up to twice
+as far as with an independent dither (specification, Phase walk). The new
+value needs no logic. Every other function, the ports, the pins, the
+outline and the timing views' form are those of 1.0.
+
+The change was made as a block owner makes one after hand-off. 1.0's RTL,
+flow and configuration are unchanged and locked, so ``make signoff``
+rebuilds 1.0 exactly. The RTL and testbench change is a patch
+(``eco/dither_reset/dither_reset.patch``) that make applies to a copy, and
+the layout change is a scripted stage (``eco/dither_reset/eco.tcl``) on
+1.0's final database. Each of the 13 register bits that now reset to 1
+keeps its flop, which from now on stores the inverse of the bit, and gains
+an ``sg13g2_inv_2`` on D and another on Q, each on the sites of one decap
+cell. No other cell moved. Run 07, one ``make signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone at commit ``2f3bda4``, is the
+release run. Until its figures are entered here, the 1.1 column below
+comes from the ECO's first complete run on run 06's database, and the 1.0
+column from run 06.
+
+==========================================  ==================  ==================
+figure                                      1.0                 1.1
+==========================================  ==================  ==================
+setup, slow corner                          +0.045 ns           +0.045 ns
+hold, fast corner                           +0.0155 ns          +0.0117 ns
+scan shift setup, slow corner               +13.53 ns           +13.53 ns
+power, sign-off workload                    52.22 mW            52.23 mW
+standard cells, full load / K = 4 / idle    59.5 / 27.0 /       59.6 / 27.0 /
+                                            7.0 mW              7.0 mW
+idle and K = 4 ratios                       11.8%, 45.3%        11.8%, 45.3%
+IR drop, VDD                                2.80 mV (0.23%)     2.80 mV (0.23%)
+placed cells                                45,065              45,091
+DRC, LVS                                    0, clean            0, clean
+walk at g = 10, 40 dB, 32 bins, after       0.34 / 1.66 rad     0.17 / 1.27 rad
+1,000 / 10,000 pulses
+==========================================  ==================  ==================
+
+The hold figure moved because the router redrew the first-level clock
+nets near some buffer pins while it connected the new inverters, which
+made one capture clock 4 ps later. ``runs/07_dither_eco.rst`` gives every
+figure of both runs and the frozen checks.
+
+What changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The views of 1.1 are written by ``make views-dither`` to
+  ``build/views_dither``, with the same files as 1.0's.
+* The first tracking pulse after a core reset rotates with the seeded
+  estimate as before. From the second on, phases differ from 1.0's in
+  their low bits.
+* Scan chain order and length are unchanged. Fourteen positions of chain 3
+  hold an inverted register bit instead of one, and test patterns must come
+  from 1.1's netlist (integration notes, Scan).
+* The decap count falls by 26 ``sg13g2_decap_4``. ``make
+  decap-capacitance`` now gives the decap capacitance from the kit's own
+  models, 2.71 nF at the typical corner.
+
+Open in 1.1
+~~~~~~~~~~~
+
+=============================  ===============================================================
+item                           state and figure
+=============================  ===============================================================
+goals:nets_rerouted            The ECO redrew 108 nets against the plan's ceiling of 104. By
+                               our count from the DEF, 52 are the nets that the change made or
+                               touched, 8 are neighbours of the new inverters, 44 are clock
+                               nets in which mostly a via at one buffer pin moved by 0.4 to
+                               0.8 um, and 5 are signal nets elsewhere. Timing, the frozen
+                               clock tree and DRC pass.
+mutant_proofs_1_1              As in 1.0: mutant 102 undecided, 108 proved under the core-reset
+                               assumption, now also on the 1.1 RTL.
+offset_walk_1_1                The walk that the 16-bit estimate leaves, now at the figure of
+                               an independent dither (1.27 rad at g = 10 and 40 dB after
+                               10,000 pulses).
+=============================  ===============================================================
+
+``dither_correlation`` is closed in 1.1 and stays open in 1.0's list.
+Everything under Release 1.0 that is not run (density fill, typical and
+shift timing models, input antenna diodes) holds for 1.1 too.
 
 Release 1.0
 -----------
@@ -104,8 +184,8 @@ dither_correlation  The dither register's reset value of 1 adds to that walk at
 
 The chip must also know that the block carries no density fill (the kit's
 density rules fail on the block alone), that the decap cells' capacitance
-is a simulation figure and not in the Liberty, and that the LEF gives no
-partial metal antenna areas.
+is a simulation figure (``make decap-capacitance``) and not in the Liberty,
+and that the LEF gives no partial metal antenna areas.
 
 Not run
 ~~~~~~~
@@ -116,8 +196,9 @@ Not run
 * A typical-corner or scan-shift timing model.
 * Input antenna diodes at the block's pins. The LEF's gate and diffusion
   areas stand in for them at the chip's antenna check.
-* The decap cells' capacitance from a characterized model. The figure of
-  about 2.6 nF comes from a simulation of the kit's cells.
+* The decap cells' capacitance from a characterized model. ``make
+  decap-capacitance`` simulates the kit's cell netlists with its transistor
+  models (2.58 nF at the slow corner, 2.71 nF typical, 2.81 nF fast).
 
 To rebuild everything from a clean checkout, run ``make signoff`` (about
 two hours on 8 threads). ``make views`` alone builds the flow, the ECO and

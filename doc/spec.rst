@@ -958,5 +958,11 @@ The touched paths have room. Before the change the slow-corner setup slack
 through the Q pins of the 13 flops is 2.43 to 7.09 ns and to their D pins
 4.97 to 6.82 ns, and the fast-corner hold slack is 0.14 ns or more
 through Q and 0.24 ns or more at D. The Q-side inverter adds delay only on
-the functional paths, and the scan link keeps its 1.0 timing, so the stage
-repairs nothing and stops if timing misses.
+the functional paths. The scan link from each changed flop gets faster,
+because its Q now drives only the inverter and the next scan input, which
+takes some of its hold slack. One inverter delay fits in these margins, so
+the stage repairs nothing and stops if timing misses.
+
+After the ECO the block has 45,091 placed cells, 26 more than 1.0, and
+26 decap cells fewer. The figures of both releases are in
+``runs/07_dither_eco.rst``.

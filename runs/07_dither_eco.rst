@@ -77,3 +77,76 @@ no serious fault. The tie-break between decaps, the stop on a decap beside
 new Metal1, the per-pin slack lines and the list of the 52 nets came from
 it, and so did the documents' reset values and the chain positions in the
 integration notes. The goals did not change.
+
+Cases and bench
+---------------
+
+The 1.1 cases (``tests/cases_dither``) come from ``tests/gen_cases.py
+--dither-reset balanced``, which builds every run with
+``Demod(dither_reset=DITHER_RESET_BALANCED)``. The patch points the
+patched testbench at them. Only the beats of workload, k4, drift, range,
+gaps, random and reset differ from 1.0's. The others have no second
+tracking pulse after a reset, and the first tracking pulse rotates with
+the seeded estimate, so no checked beat of theirs depends on a dithered
+step. No run of 1.0's bench followed a mid-pulse core reset with more
+than one tracking pulse, so a dither register that ignored a later core
+reset would have passed. The 1.1 reset run therefore reconfigures to 128
+bins at g = 10 after a core reset in mid-pulse and tracks four more
+pulses. That leaves 1.0's cases as they were.
+
+Run once with the sign-off command's bench check on mixed design files,
+each set of cases fails on the other release's RTL in the same six runs,
+with each other's first message:
+
+=========  ===================================================================  ======
+run        first message, 1.1 cases on 1.0 RTL                                  errors
+=========  ===================================================================  ======
+workload   beat 6146 (pulse 3 bin 2): expected tdata ...000c, got ...000d       341
+k4         beat 1536 (pulse 3 bin 0): expected ...ff51, got ...ff52             93
+drift      beat 33 (pulse 4 bin 1): expected ...fff7, got ...fff8               1312
+range      beat 24 (pulse 3 bin 0): expected ...f522, got ...f523               267
+gaps       beat 23 (pulse 4 bin 3): expected ...ffcb, got ...ffca               38
+random     beat 78 (pulse 3 bin 3): expected ...0008, got ...0009               213
+=========  ===================================================================  ======
+
+This was before the reset run's extension, which adds a seventh. With it,
+scratch copies of the patched RTL whose dither register is reset only
+once, has no reset, or ignores only the last core reset each fail the
+reset run, and the fault ``dither_reset_bit`` (the 1.1 patch with bit 4 of
+the new value clear) fails seven runs.
+
+On the patched copy every run of the bench passes (the sign-off command's
+bench, coverage and mutants checks of the 1.1 configuration). The latency
+lines are 1.0's: every beat 22 cycles after its bin closes, and the first
+beat 25, 28, 30 and 34 cycles after its trigger at K = 1, 2, 4 and 8. The
+workload runs at 1.0 bin per cycle. Coverage is 99.06% of lines and 97.74%
+of branches. The mutant draw did not move, so 29 of 30 mutants and 18 of
+20 in control are caught, and the survivors are 1.0's (23, 102 and 108).
+``tests/mutants/prove.sh`` proved 23 and 108 again on a copy with the
+patched ``demod_diffrot.sv``.
+
+The ECO stage
+-------------
+
+``make eco-dither`` runs ``eco/dither_reset/eco.tcl`` on 1.0's final
+database. Its first runs stopped on script errors before anything was
+written, and the frozen check of the first complete run found a cell and a
+net of one name. The stage as committed routed the 52 nets in one detailed
+route (four passes, 219 violations after the first, none after the last),
+found no decap beside new Metal1 and met timing:
+
+::
+
+    [INFO FLW-0905] ECO, before: setup 0.038 (slow), hold 0.012 (fast) 0.160 (slow)
+    [INFO FLW-0907] ECO: 26 inverters, 26 nets routed again and 26 new
+    [INFO FLW-0916] ECO: no decap beside routed Metal1
+    [INFO FLW-0911] ECO, after: setup 0.038 (slow), hold 0.009 (fast) 0.156 (slow)
+
+The stage's own timing uses the flow's SDC, in which ``scan_en`` is free.
+Through the changed pins the slack moved as planned. Setup lost at most
+0.13 ns (bit 24's Q, 6.95 to 6.82 ns, and bit 13's D), and the lowest is
+now 2.44 ns through bit 10's Q and 4.89 ns at bit 12's D. Hold through Q,
+which includes the scan link, lost up to 0.08 ns (bit 12, 0.263 to
+0.182 ns), and the lowest is now 0.112 ns (bit 22). Hold at D gained
+0.02 to 0.04 ns from the inverter.
+

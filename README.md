@@ -10,60 +10,82 @@ CORDIC and adds it into a 32-bit per-bin phase. One AXI4-Stream beat per bin
 leaves on the east edge, 22 cycles after the ADC word that closes the bin.
 Eight single-port SRAMs hold the per-bin state.
 
-![Layout of run 06: standard cells colored by unit between the eight SRAMs](doc/layout.png)
+![Layout of release 1.0 (run 06): standard cells colored by unit between the eight SRAMs](doc/layout.png)
 
-**Release 1.0: the block passes sign-off.** Run 06, one `make signoff
-SIGNOFF_FLAGS=--record` from an empty `build/` in a fresh clone at commit
-`f98c8bc`, ended in SIGNOFF PASS in both modes at the slow, typical and
-fast corners, and the project's own checks passed with it. Later commits
-change documents, tests and report scripts only. `doc/release_notes.rst`
-lists what is delivered, what is closed and what stays open, and
-`runs/06_clean_run.rst` compares the run with run 05.
+**Release 1.1 is release 1.0 with one functional ECO: the dither register
+of the offset estimate resets to 0x2545F491 instead of 1**, which removes
+the extra phase walk that the old value gave at some bin counts. The
+change is a patch of the RTL and testbench in `eco/dither_reset/` and a
+scripted stage on 1.0's final database that adds 26 inverters on decap
+sites. Run 07, one `make signoff SIGNOFF_FLAGS=--record` from an empty
+`build/` in a fresh clone at commit `2f3bda4`, rebuilds 1.0 and then the
+ECO, and runs both sign-off configurations and the project's own checks on
+each. Until its result is entered here, the 1.1 figures below come from the
+ECO's first complete run on run 06's database, with the ECO stage and
+flow of that commit. Its sign-off run failed only on its frozen exception
+list, which named fill that the check does not count, on two goals
+(`cells_removed`, set in terms of fill, and `nets_rerouted`, 108 against
+104), and on two fault entries, all since corrected in the configuration
+except the `nets_rerouted` miss, which stands in `signoff/pending`. `doc/release_notes.rst` lists
+what each release delivers and what stays open, and `runs/07_dither_eco.rst`
+holds the ECO's plan, its review and the run.
 
-The RTL is frozen at commit `6a4b6f8`. The die outline that the 54%
-starting utilization gave is 2139.84 x 1345.68 um (2,879,500 um2), with a
-core of 2116.80 x 1323.00 um.
+The RTL of 1.0 is frozen at commit `6a4b6f8` and locked, and 1.1 differs
+from it only by the patch. The die outline that the 54% starting
+utilization gave is 2139.84 x 1345.68 um (2,879,500 um2), with a core of
+2116.80 x 1323.00 um, in both releases.
 
 ## Targets and results
 
-Figures from run 06 (`make signoff SIGNOFF_FLAGS=--record` at commit
-`f98c8bc`): the sign-off command's, and the project's own checks where
-marked. `runs/signoff.csv` holds the recorded figures, and the runs are
-described in `runs/`.
+Figures of release 1.1 from the ECO's first complete run (run 07 to
+confirm), with release 1.0 from run 06: the sign-off command's, and the project's own checks
+where marked. `runs/signoff.csv` holds the recorded figures of both
+configurations, and the runs are described in `runs/`.
 
-| target | limit | measured | state |
-|---|---|---|---|
-| throughput at K = 1, 2,048 bins | 1 bin per cycle | 1.0 (bench `test=workload`) | met |
-| latency, every bin and K | at most 23 cycles, identical | 22, spread 0 (bench, K = 1, 2, 4 and 8) | met |
-| core_clk setup, slow corner, 5% OCV | slack >= 0 | +0.045 ns | met |
-| hold, fast corner | slack >= 0 | +0.0155 ns | met |
-| scan shift at 25 MHz, both clocks | slack >= 0 | setup +13.53 ns, hold +0.0155 ns | met |
-| placed cells | about 32,000 estimated, about 45,000 planned after synthesis (specification, cell count) | 45,065 | above the estimate, at the corrected planned size |
-| starting utilization, aspect | 54%, 1.6:1 | 54.0%, core 2116.80 x 1323.00 um (`make check-floorplan`) | met |
-| flops behind clock gates | at least 90% | 94.8% (`make check-gating`) | met |
-| idle power / full load | at most 15% | 11.8% (`make check-power`, routed netlist, SPEF, typical) | met |
-| K = 4 power / full load | at most 55% | 45.3% (same run) | met |
-| standard-cell power, full load, K = 4, idle | | 59.5, 27.0 and 7.0 mW over the bench windows (typical), SRAMs apart 10.2, 0.8 and 0.0 mW; the sign-off command's whole workload 52.2 mW with the SRAMs | |
-| static IR drop per rail | at most 3% | 0.23% (2.80 mV) on VDD, fed at an assumed chip grid | met |
-| clock-pin slew at typical | at most 150 ps | 83 ps at worst | met |
-| slew, capacitance and fanout | Liberty's and the kit's limits | no pin over | met |
-| signal layers | Metal1 to TopMetal1 | nothing on TopMetal2 (`make check-topmetal2`) | met |
-| router DRC, antenna | clean | 0, 0 | met |
-| KLayout DRC | clean | 0 markers, main and extra rules (density rules not run) | met |
-| LVS | clean | pass | met |
-| hand-off views | one port list and outline, standing alone | 153 ports, 2139.84 x 1345.68 um in every view, no outside file, pin tables as the LEF (`make check-views`) | met |
+| target | limit | release 1.1 | release 1.0 (run 06) | state |
+|---|---|---|---|---|
+| throughput at K = 1, 2,048 bins | 1 bin per cycle | 1.0 (bench `test=workload`) | 1.0 | met |
+| latency, every bin and K | at most 23 cycles, identical | 22, spread 0 (bench, K = 1, 2, 4 and 8) | 22, spread 0 | met |
+| core_clk setup, slow corner, 5% OCV | slack >= 0 | +0.045 ns | +0.045 ns | met |
+| hold, fast corner | slack >= 0 | +0.0117 ns | +0.0155 ns | met |
+| scan shift at 25 MHz, both clocks | slack >= 0 | setup +13.53 ns, hold +0.0117 ns | setup +13.53 ns, hold +0.0155 ns | met |
+| phase walk, g = 10, 40 dB, 32 bins, after 1,000 / 10,000 pulses | as an independent dither, 0.18 / 1.22 rad, within the 6% scatter of ten runs | 0.17 / 1.27 rad | 0.34 / 1.66 rad | met in 1.1 |
+| placed cells | about 32,000 estimated, about 45,000 planned after synthesis (specification, cell count) | 45,091 | 45,065 | above the estimate, at the corrected planned size |
+| starting utilization, aspect | 54%, 1.6:1 | 54.0%, core 2116.80 x 1323.00 um (`make check-floorplan-dither`) | the same (`make check-floorplan`) | met |
+| flops behind clock gates | at least 90% | 94.8% (`make check-gating`) | 94.8% | met |
+| idle power / full load | at most 15% | 11.8% (`make check-power`, routed netlist, SPEF, typical) | 11.8% | met |
+| K = 4 power / full load | at most 55% | 45.3% (same run) | 45.3% | met |
+| standard-cell power, full load, K = 4, idle | | 59.6, 27.0 and 7.0 mW over the bench windows (typical), SRAMs apart 10.2, 0.8 and 0.0 mW; the sign-off command's whole workload 52.2 mW with the SRAMs | 59.5, 27.0 and 7.0 mW, SRAMs 10.2, 0.8 and 0.0 mW | |
+| static IR drop per rail | at most 3% | 0.23% (2.80 mV) on VDD, fed at an assumed chip grid | 0.23% (2.80 mV) | met |
+| clock-pin slew at typical | at most 150 ps | 83 ps at worst | 83 ps | met |
+| slew, capacitance and fanout | Liberty's and the kit's limits | no pin over | no pin over | met |
+| signal layers | Metal1 to TopMetal1 | nothing on TopMetal2 (`make check-topmetal2`) | the same | met |
+| router DRC, antenna | clean | 0, 0 | 0, 0 | met |
+| KLayout DRC | clean | 0 markers, main and extra rules (density rules not run) | 0 markers | met |
+| LVS | clean | pass | pass | met |
+| hand-off views | one port list and outline, standing alone | 153 ports, 2139.84 x 1345.68 um in every view, no outside file, pin tables as the LEF (`make check-views`) | the same | met |
+| ECO: cells added, removed, moved, resized | 26, 0, 0, 0 (plan) | 26, 0, 0, 0; the 26 decaps whose sites the inverters took are fill, which the figures leave out | | met |
+| ECO: nets rerouted | at most 104 (plan) | 108 | | missed, in `signoff/pending` |
 
-Open items that the command does not judge stand in `signoff/pending`:
-mutant 102 is undecided, and the offset estimate's phase walk and its
-dither's share of it are given in the specification with their causes.
+Open items stand in `signoff/pending`, by release. In 1.1 the ECO's
+router redrew 108 nets against the plan's ceiling of 104, mostly clock nets
+in which a via at one buffer pin moved by under a micron. Mutant 102 is
+undecided in both releases, and the offset estimate's phase walk is given
+in the specification for each release. 1.0's list keeps the dither
+correlation that 1.1 removes.
 
 ## Sign-off
 
 The machine's `signoff` command is the project's sign-off, and only its
 SIGNOFF PASS signs the block off. `signoff/pahrump_demod.toml` configures it
-and includes the locked limits. Open items stand in `signoff/pending`, with
-the project's own rows (keys without a colon) for targets that the command
-does not judge.
+for release 1.0 and `signoff/pahrump_demod_dither.toml` for release 1.1.
+Both include the locked limits unchanged. The 1.1 configuration reads the
+patched RTL, proves the ECO's netlist against the resynthesized patched RTL,
+and holds ports, pins, pin order, outline, clock tree and placement frozen
+against 1.0's final database, with goals on the cells and nets that the
+ECO may change. Open items stand in `signoff/pending`, with the project's
+own rows (keys without a colon) for targets that the command does not
+judge.
 
 The project's own checks cover the targets that the command does not
 measure. Each is run by `make signoff` and is seen to fail on a planted
@@ -80,6 +102,13 @@ fault, under a `[[fault]]` entry that the command's faults check runs:
 | `make check-views` | no view reads or names a file outside the views folder | `views_sdc_copied` |
 | `make check-views` | the pin tables of the integration notes are the LEF's | `pin_order_edited` |
 | `make check-topmetal2` | nothing of the block on TopMetal2 | `topmetal2_straps` |
+| 1.1 bench on the patched copy | the new reset value, bit for bit | `dither_reset_bit` |
+| `eco/dither_reset/decap_check.tcl` | no decap beside the ECO's new Metal1 | `decap_beside_metal1` |
+| `make decap-capacitance` | the decap cells' capacitance from the kit's models | `decap_cell_unknown` |
+
+Each check runs on both releases' databases (`make checks` for 1.0, and
+the same targets with the ECO's results for 1.1 in `make signoff-dither`),
+and the 1.1 configuration repeats every fault of 1.0 on the ECO's database.
 
 The SDC sets no slew limit on clock paths, so the command's own clock-pin
 slew check (150 ps at the typical corner) is the only one.
@@ -99,39 +128,49 @@ and stands in `signoff/pending`.
 The build needs these installed tools: `signoff` (the sign-off command),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`),
 Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with
-numpy and the IHP SG13G2 PDK under `$PDK_ROOT`.
+numpy, GNU patch, ngspice (for `make decap-capacitance` only) and the IHP
+SG13G2 PDK under `$PDK_ROOT`.
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It checks that the
-committed test cases are what the model generates, runs the sign-off
-command's lock, design, bench, coverage and mutants checks, the flow through
-global placement, the constraint checks in every mode, the early sign-off run
-on the placed database and the floorplan check.
+committed test cases of both releases are what the model generates, runs
+the sign-off command's lock, design, bench, coverage and mutants checks for
+1.0 and, on the patched copy, for 1.1, the flow through global placement,
+the constraint checks in every mode, the early sign-off run on the placed
+database and the floorplan check.
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `gp`, `place`, `cts`, `route`, `finish` | the flow up to that stage, in `build/flow` |
 | `make eco` | three timing and antenna repair rounds on the routed database, a round that sizes drivers near their capacitance limit and delays the clock of registers that still miss setup, then decap cells in the fill |
-| `make views` | GDS, LEF with the pins' antenna areas, slow and fast Liberty, netlist, SPEF, and each mode's SDC written from the routed block, in `build/views` |
-| `make signoff` | every stage, the ECO, the views, the sign-off command, the project's own checks, the cell census and the layout picture (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make views` | 1.0's GDS, LEF with the pins' antenna areas, slow and fast Liberty, netlist, SPEF, and each mode's SDC written from the routed block, in `build/views` |
+| `make eco-dither-rtl` | the 1.1 patch applied to a copy of `rtl/` and `tb/` in `build/eco/dither_reset` |
+| `make synth-dither` | synthesis of the patched RTL, the reference of the 1.1 equivalence check |
+| `make eco-dither` | the 1.1 ECO stage on 1.0's final database, and its GDS |
+| `make views-dither` | 1.1's views from the ECO's database, in `build/views_dither` |
+| `make signoff-dither` | the 1.1 synthesis, ECO, views, sign-off command and project checks |
+| `make signoff` | every stage, 1.0's ECO, views, sign-off command and project checks, the cell census, the decap capacitance, then `signoff-dither` and the layout picture (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make decap-capacitance` | the decap cells' capacitance in ngspice at each corner, with the counts of 1.0's decap step |
 | `make checks` | power ratios, four-state reset, TopMetal2, gated flops, scan shift, views and pin order |
 | `make cell-census` | synthesized cells by unit and the back end's additions by kind, in `build/flow/runs/cell_census.txt` |
-| `make layout-picture` | `doc/layout.png` from the final database, cells colored by unit |
+| `make layout-picture` | `doc/layout.png` from 1.1's final database, cells colored by unit |
 | `make ci` | the continuous-integration checks above |
 
 A stage reruns when the content of its inputs changes. From a clean clone,
-`make signoff` takes about two hours on 8 threads (113 minutes in run 06).
+`make signoff` took 113 minutes on 8 threads for release 1.0 alone (run 06),
+and the ECO and its sign-off add about an hour.
 
 ## Repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | the SystemVerilog RTL, one module per file |
-| `tb/`, `tests/` | the testbench, its cases generated from the model, the scan test, planted faults and the mutant proofs |
+| `rtl/` | the SystemVerilog RTL of release 1.0, one module per file (locked) |
+| `eco/` | release 1.1's patch of the RTL and testbench, its design file and make fragment, and the ECO stage |
+| `tb/`, `tests/` | the testbench, its cases for each release generated from the model, the scan test, planted faults and the mutant proofs |
 | `model/` | the bit-exact Python reference model, its checks and its accuracy figures |
 | `constraints/` | SDC by mode (`func`, `shift`, and the flow's) |
-| `flow/` | ORFS settings and our floorplan, pin, grid, scan, tie, clock-tree and repair scripts |
+| `flow/` | ORFS settings and our floorplan, pin, grid, scan, tie, clock-tree, repair and decap scripts, and the decap capacitance deck |
 | `checks/` | the project's own checks of targets the sign-off command does not measure |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes with the generated pin order, design review and release notes |
