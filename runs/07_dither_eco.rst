@@ -150,3 +150,46 @@ which includes the scan link, lost up to 0.08 ns (bit 12, 0.263 to
 0.182 ns), and the lowest is now 0.112 ns (bit 22). Hold at D gained
 0.02 to 0.04 ns from the inverter.
 
+First sign-off of the ECO
+-------------------------
+
+The first complete run of the ECO (commit ``e90f933``, on run 06's
+database) passed every check of the 1.1 configuration but three:
+
+::
+
+    FAIL  frozen       6 of 7 items passed
+            fail listed: 26 frozen.except names that match no change: FILLER_214_1705, ...
+    FAIL  goals        9 of 11 items passed
+            fail cells_removed/min: 0 (at least 26)
+            fail nets_rerouted: 108 (at most 104)
+    ERROR faults       11 of 13 items passed
+            error floorplan_routes_on_topmetal2: the command fails without the fault
+            error decap_cell_unknown: ... must say in its first lines that it is a deliberate test bug
+
+The frozen placement and the cell figures leave fill and decap cells out,
+so the 26 decaps that gave way are no change to them. The exception list
+was removed, and the removed-cell goal now reads what the plan removes in
+the figure's terms, no cell at all (at most 0). The plan itself did not
+change. The floorplan fault's command named the ECO database by a path
+that the check joins to the base results folder, and the decap fault's
+patch lacked its header. Both entries were corrected, and each of the two
+faults was seen to fail on its own planted input.
+
+``nets_rerouted`` stays a miss. Comparing the start and final DEF, 26
+nets changed their pins and 26 are new, as planned, 8 more are neighbours
+within 20 um of the new inverters, and 49 nets elsewhere have new wiring
+without any change to their pins (109 by our count, 108 by the
+command's). Of those 49, 44 are clock nets, in most of which the only
+difference is the Via1 and Metal2 taper at one buffer pin, moved by 0.4 to
+0.8 um to another access point. One of them, the first-level net of the
+CORDIC's stage 5 clock, gained 0.7 fF, which made its registers' clock
+3.8 ps later and moved the block's worst hold path (from
+``u_unwrap/m_axis_tdata[27]`` to ``u_atan/g_stage[5].g_carry.x_reg[9]``,
+fast corner) from +0.0155 to +0.0117 ns. The plan's ceiling did not allow
+for the router redrawing wires that nothing touched. Holding every other
+net as special wiring while the changed nets are routed, and splicing their
+wiring back, is the next step, and it needs a new run of the ECO.
+
+Every other figure of that run is in the before-and-after table below,
+which run 07 repeats.

@@ -79,3 +79,13 @@ that decided something is beside this table.
      - 0 (router, KLayout), 0 antenna nets
      - 45,065
      - 2,800,526
+   * - 1.1 ECO, first complete run (``07_dither_eco.rst``)
+     - e90f933
+     - dither reset ECO on run 06's database, GDS; frozen, goals and faults failed
+     - +0.045 (sign-off)
+     - 0 (sign-off)
+     - +0.012 (sign-off, fast)
+     - 0
+     - 0 (router, KLayout), 0 antenna nets
+     - 45,091
+     - 2,800,526
