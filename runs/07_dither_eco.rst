@@ -186,10 +186,20 @@ difference is the Via1 and Metal2 taper at one buffer pin, moved by 0.4 to
 CORDIC's stage 5 clock, gained 0.7 fF, which made its registers' clock
 3.8 ps later and moved the block's worst hold path (from
 ``u_unwrap/m_axis_tdata[27]`` to ``u_atan/g_stage[5].g_carry.x_reg[9]``,
-fast corner) from +0.0155 to +0.0117 ns. The plan's ceiling did not allow
-for the router redrawing wires that nothing touched. Holding every other
-net as special wiring while the changed nets are routed, and splicing their
-wiring back, is the next step, and it needs a new run of the ECO.
+fast corner) from +0.0155 to +0.0117 ns.
+
+The cause lies in 1.0's database. A detailed route of run 06's final
+database with no edit at all (a scratch session, 6 threads) reported 179
+Metal1 spacing violations in its first pass, all between the VDD or VSS
+Metal1 of decap cells and the via landings of 58 nets, 55 of them clock
+nets (``clknet_0_u_binavg/value_clk``, ``clknet_0_u_diffrot/clk7``, ...)
+and three others (``net12299``, ``net12325``, ``u_atan/net11742``), the
+same nets that the ECO redrew far from its cells. The kit's DRC deck finds
+no marker there in either release, so these are the router's own rules,
+which the decaps, placed after 1.0's routing, never met. Any detailed route
+on 1.0's database therefore redraws them. The plan's ceiling did not allow
+for that. The next ECO should either hold those nets as special wiring
+while the changed nets are routed, or count them in its plan.
 
 Every other figure of that run is in the before-and-after table below,
 which run 07 repeats.
