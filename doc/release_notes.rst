@@ -73,11 +73,11 @@ goals:nets_rerouted            The ECO redrew 108 nets against the plan's ceilin
                                our count from the DEF, 52 are the nets that the change made or
                                touched, 8 are neighbours of the new inverters, 44 are clock
                                nets in which mostly a via at one buffer pin moved by 0.4 to
-                               0.8 um, and 5 are signal nets elsewhere. The clock nets and
-                               three of the others break the router's own Metal1 spacing to
-                               decap supply metal already in 1.0's database (not the kit's
-                               rules), so any detailed route redraws them. Timing, the frozen
-                               clock tree and DRC pass.
+                               0.8 um, and 5 are signal nets elsewhere. The clock nets'
+                               non-default spacing to decap supply metal is already broken in
+                               1.0's database (the kit's rules are met), so any detailed
+                               route redraws them. Timing, the frozen clock tree and DRC
+                               pass.
 mutant_proofs_1_1              As in 1.0: mutant 102 undecided, 108 proved under the core-reset
                                assumption, now also on the 1.1 RTL.
 offset_walk_1_1                The walk that the 16-bit estimate leaves, now at the figure of

@@ -191,12 +191,14 @@ fast corner) from +0.0155 to +0.0117 ns.
 The cause lies in 1.0's database. A detailed route of run 06's final
 database with no edit at all (a scratch session, 6 threads) reported 179
 Metal1 spacing violations in its first pass, all between the VDD or VSS
-Metal1 of decap cells and the via landings of 58 nets, 55 of them clock
-nets (``clknet_0_u_binavg/value_clk``, ``clknet_0_u_diffrot/clk7``, ...)
-and three others (``net12299``, ``net12325``, ``u_atan/net11742``), the
-same nets that the ECO redrew far from its cells. The kit's DRC deck finds
-no marker there in either release, so these are the router's own rules,
-which the decaps, placed after 1.0's routing, never met. Any detailed route
+Metal1 of decap cells and the via landings of 58 nets, the same nets that
+the ECO redrew far from its cells. 57 of them are clock nets
+(``clknet_0_u_binavg/value_clk``, ``clknet_0_u_diffrot/clk7``,
+``net12299``, ...) that carry the clock tree's non-default rule, whose
+wider spacing the decaps, placed after 1.0's routing, never kept. The one
+signal net is ``u_atan/net11742``. The kit's DRC deck finds no marker there
+in either release, and the sign-off command's routing check holds
+non-default nets to the LEF's spacing, as its note says. Any detailed route
 on 1.0's database therefore redraws them. The plan's ceiling did not allow
 for that. The next ECO should either hold those nets as special wiring
 while the changed nets are routed, or count them in its plan.
