@@ -21,13 +21,19 @@ the layout change is a scripted stage (``eco/dither_reset/eco.tcl``) on
 keeps its flop, which from now on stores the inverse of the bit, and gains
 an ``sg13g2_inv_2`` on D and another on Q, each on the sites of one decap
 cell. No other cell moved. Run 07, one ``make signoff
-SIGNOFF_FLAGS=--record`` in a fresh clone at commit ``2f3bda4``, is the
-release run. Until its figures are entered here, the 1.1 column below
-comes from the ECO's first complete run on run 06's database, and the 1.0
-column from run 06.
+SIGNOFF_FLAGS=--record`` in a fresh clone at commit ``2f3bda4``, gave::
+
+    SIGNOFF PASS pahrump_demod: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF OPEN pahrump_demod_dither (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, record
+
+Release 1.1 is therefore not signed off. Its one open item is a goal of
+the ECO's own plan, ``nets_rerouted`` (below). Every limit of the
+specification is met, 13 of 13 planted faults are caught, and the
+project's own checks pass on its database. Release 1.0 repeated run 06
+exactly. The figures of run 07:
 
 ==========================================  ==================  ==================
-figure                                      1.0                 1.1
+figure                                      1.0 (run 07)        1.1 (run 07)
 ==========================================  ==================  ==================
 setup, slow corner                          +0.045 ns           +0.045 ns
 hold, fast corner                           +0.0155 ns          +0.0117 ns

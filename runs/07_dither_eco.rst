@@ -204,4 +204,90 @@ for that. The next ECO should either hold those nets as special wiring
 while the changed nets are routed, or count them in its plan.
 
 Every other figure of that run is in the before-and-after table below,
-which run 07 repeats.
+which run 07 repeats exactly.
+
+Run 07
+------
+
+Run 07 is one ``make signoff SIGNOFF_FLAGS=--record`` from an empty
+``build/`` in a fresh clone at commit ``2f3bda4``, on 8 threads. It took
+180 minutes. Release 1.0's stages, ECO rounds and sign-off figures
+repeated run 06's exactly, and the ECO repeated its first complete run
+exactly. The two sign-off lines:
+
+::
+
+    SIGNOFF PASS pahrump_demod: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF OPEN pahrump_demod_dither (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, record
+
+The frozen check of 1.1 passed all six items: ports, pins, pin order,
+outline, clock tree (cells, places and sinks) and placement. Its figures
+against the plan:
+
+===============  ====  ======  ==============================================
+figure           plan  run 07  state
+===============  ====  ======  ==============================================
+cells_added      26    26      met
+cells_removed    0     0       met (the 26 decaps are fill, not counted)
+cells_moved      0     0       met
+cells_resized    0     0       met
+nets_rerouted    104   108     missed, in ``signoff/pending``
+===============  ====  ======  ==============================================
+
+The equivalence check proved the ECO's netlist against the resynthesized
+patched RTL, register by register, with the 13 inverted flops mapped
+despite their names. The faults check caught 13 of 13, the ten of 1.0
+repeated on the ECO's database and the three new ones.
+
+Before and after
+----------------
+
+Release 1.0 as run 06 and run 07 both gave it, against release 1.1 from
+run 07. Timing is the sign-off command's, with 5% OCV and extracted
+parasitics. Power ratios and standard-cell power are the project's own
+check (``make check-power``, typical corner, bench windows), the workload
+power the command's.
+
+==============================================  ==================  ==================
+figure                                          1.0                 1.1
+==============================================  ==================  ==================
+setup, func, slow corner                        +0.0454 ns          +0.0452 ns
+hold, func and shift, fast corner               +0.0155 ns          +0.0117 ns
+hold, func, slow corner                         +0.158 ns           +0.156 ns
+scan shift setup, slow corner                   +13.534 ns          +13.534 ns
+slew, capacitance and fanout                    no pin over         no pin over
+clock-pin slew, typical                         83 ps               83 ps
+port register skew                              0.481 ns            0.481 ns
+power, sign-off workload                        52.22 mW            52.23 mW
+standard cells, full load / K = 4 / idle        59.5 / 27.0 /       59.6 / 27.0 /
+                                                7.0 mW              7.0 mW
+SRAMs, full load / K = 4 / idle                 10.2 / 0.8 / 0.0    10.2 / 0.8 / 0.0
+idle and K = 4 ratios                           11.8%, 45.3%        11.8%, 45.3%
+IR drop, VDD                                    2.80 mV (0.23%)     2.80 mV (0.23%)
+DRC (KLayout, main and extra rules)             0 markers           0 markers
+LVS                                             clean               clean
+placed cells                                    45,065              45,091
+decap cells                                     80,257              80,231
+wire length                                     2,100,667 um        2,101,299 um
+walk, g = 10, 40 dB, 32 bins, 1,000 / 10,000    0.342 / 1.658 rad   0.166 / 1.273 rad
+walk, same, with an independent dither          0.176 / 1.216 rad   0.176 / 1.216 rad
+==============================================  ==================  ==================
+
+The walk figures come from ``python3 model/walk_study.py dither`` and
+``table --dither reset`` (ten runs each), on the model that the bench of
+each release matches bit for bit.
+
+Not run, or open
+----------------
+
+* ``nets_rerouted`` missed the plan's ceiling, with its cause above. Holding
+  the clock nets as special wiring was not tried.
+* The first goals counted the 26 decaps as removed cells. After the first
+  run showed that the figure leaves fill out, that goal was restated as at
+  most 0 removed cells. The plan did not change, but the goal was
+  rewritten after the first ECO run.
+* ``tests/mutants/prove.sh`` reads 1.0's RTL. Mutants 23 and 108 were
+  proved once on a scratch copy with the patched file, and mutant 102
+  remains undecided in both releases.
+* No test patterns are generated for either release, so the note that 1.1
+  needs patterns from its own netlist is advice to the chip's test flow.

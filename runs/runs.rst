@@ -89,3 +89,13 @@ that decided something is beside this table.
      - 0 (router, KLayout), 0 antenna nets
      - 45,091
      - 2,800,526
+   * - 07 (``07_dither_eco.rst``)
+     - 2f3bda4
+     - clean build of 1.0 and the 1.1 ECO, GDS; 1.0 SIGNOFF PASS, 1.1 SIGNOFF OPEN (nets_rerouted)
+     - +0.045 (sign-off, both)
+     - 0 (sign-off, both)
+     - +0.0155 (1.0), +0.0117 (1.1) (sign-off, fast)
+     - 0
+     - 0 (router, KLayout), 0 antenna nets
+     - 45,065 (1.0), 45,091 (1.1)
+     - 2,800,526

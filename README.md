@@ -10,7 +10,7 @@ CORDIC and adds it into a 32-bit per-bin phase. One AXI4-Stream beat per bin
 leaves on the east edge, 22 cycles after the ADC word that closes the bin.
 Eight single-port SRAMs hold the per-bin state.
 
-![Layout of release 1.0 (run 06): standard cells colored by unit between the eight SRAMs](doc/layout.png)
+![Layout of release 1.1 (run 07): standard cells colored by unit between the eight SRAMs](doc/layout.png)
 
 **Release 1.1 is release 1.0 with one functional ECO: the dither register
 of the offset estimate resets to 0x2545F491 instead of 1**, which removes
@@ -18,15 +18,17 @@ the extra phase walk that the old value gave at some bin counts. The
 change is a patch of the RTL and testbench in `eco/dither_reset/` and a
 scripted stage on 1.0's final database that adds 26 inverters on decap
 sites. Run 07, one `make signoff SIGNOFF_FLAGS=--record` from an empty
-`build/` in a fresh clone at commit `2f3bda4`, rebuilds 1.0 and then the
-ECO, and runs both sign-off configurations and the project's own checks on
-each. Until its result is entered here, the 1.1 figures below come from the
-ECO's first complete run on run 06's database, with the ECO stage and
-flow of that commit. Its sign-off run failed only on its frozen exception
-list, which named fill that the check does not count, on two goals
-(`cells_removed`, set in terms of fill, and `nets_rerouted`, 108 against
-104), and on two fault entries, all since corrected in the configuration
-except the `nets_rerouted` miss, which stands in `signoff/pending`. `doc/release_notes.rst` lists
+`build/` in a fresh clone at commit `2f3bda4`, rebuilt 1.0 and then the
+ECO, and ran both sign-off configurations and the project's own checks on
+each. Release 1.0 ended in SIGNOFF PASS again, with every figure equal to
+run 06's. **Release 1.1 ended in SIGNOFF OPEN: 30 checks passed, with 13 of
+13 faults caught, and one goal of the ECO's own plan is missed**, which
+stands in `signoff/pending`. The router redrew 108 nets against the plan's
+ceiling of 104, because 1.0's decaps break the clock nets' non-default
+spacing in the router's view, so any detailed route redraws those clock
+nets. Timing, the frozen clock tree and placement, DRC and LVS pass. The
+project's own checks passed on both databases. Later commits change
+documents only. `doc/release_notes.rst` lists
 what each release delivers and what stays open, and `runs/07_dither_eco.rst`
 holds the ECO's plan, its review and the run.
 
@@ -37,12 +39,12 @@ utilization gave is 2139.84 x 1345.68 um (2,879,500 um2), with a core of
 
 ## Targets and results
 
-Figures of release 1.1 from the ECO's first complete run (run 07 to
-confirm), with release 1.0 from run 06: the sign-off command's, and the project's own checks
+Figures of run 07 (commit `2f3bda4`) for both releases. Release 1.0's are
+run 06's exactly: the sign-off command's, and the project's own checks
 where marked. `runs/signoff.csv` holds the recorded figures of both
 configurations, and the runs are described in `runs/`.
 
-| target | limit | release 1.1 | release 1.0 (run 06) | state |
+| target | limit | release 1.1 (run 07) | release 1.0 (run 07) | state |
 |---|---|---|---|---|
 | throughput at K = 1, 2,048 bins | 1 bin per cycle | 1.0 (bench `test=workload`) | 1.0 | met |
 | latency, every bin and K | at most 23 cycles, identical | 22, spread 0 (bench, K = 1, 2, 4 and 8) | 22, spread 0 | met |
@@ -158,8 +160,8 @@ database and the floorplan check.
 | `make ci` | the continuous-integration checks above |
 
 A stage reruns when the content of its inputs changes. From a clean clone,
-`make signoff` took 113 minutes on 8 threads for release 1.0 alone (run 06),
-and the ECO and its sign-off add about an hour.
+`make signoff` takes about three hours on 8 threads (180 minutes in run 07,
+of which release 1.0 took about two).
 
 ## Repository
 
