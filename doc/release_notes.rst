@@ -177,8 +177,8 @@ item                state and figure
 ==================  ===============================================================
 mutant_proofs       Mutant 102 of the control survives the testbench. No legal
                     state was found in which it shows at the ports, and its proof
-                    is undecided: property directed reachability reached frame 35
-                    in 22 minutes. Mutant 108 is proved equivalent, assuming no
+                    is undecided: property directed reachability reached frame 83
+                    in 179 minutes. Mutant 108 is proved equivalent, assuming no
                     core reset in the one cycle in which only the mutant defers a
                     write, and mutant 23 is proved with ``scan_mode`` low.
 offset_walk         The 16-bit offset estimate makes the unwrapped phase walk: at

@@ -122,7 +122,7 @@ them instead of a test. It proves mutant 23 equivalent at the ports with
 `scan_mode` low, and mutant 108 with the invariants it needs, assuming no
 core reset in the one cycle in which only the mutant defers a write. It
 finds counterexamples for three planted visible changes. Mutant 102 stays
-undecided (property directed reachability reached frame 35 in 22 minutes)
+undecided (property directed reachability reached frame 83 in 179 minutes)
 and stands in `signoff/pending`.
 
 ## Tools
