@@ -167,8 +167,8 @@ utl::info FLW 905 [format "ECO, before: setup %.3f (slow), hold %.3f (fast) %.3f
 # inverse of the register, as bit 0 does in 1.0's netlist: an inverter on D
 # and one on Q. The next flop of the scan chain stays on the flop's own Q, so
 # the chain shifts the stored value as before.
-global_route -start_incremental
 set touched {}
+set new_nets {}
 foreach edit $edits {
   lassign $edit bit pin decap_name location orient
   set register [dict get $registers $bit]
@@ -182,6 +182,7 @@ foreach edit $edits {
   set register_pin [$register findITerm $pin]
   set old_net [$register_pin getNet]
   set new_net [odb::dbNet_create $block $name]
+  lappend new_nets $name
   dict set touched [$old_net getName] $old_net
   utl::info FLW 915 "ECO: bit $bit $pin, net [$old_net getName] routed again, net $name new"
   if {$pin eq "D"} {
@@ -216,10 +217,104 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 907 "ECO: [llength $edits] inverters, [dict size $touched] nets routed again and [llength $edits] new"
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $reports/dither_drc.rpt -or_seed 42 -droute_end_iter 64 -verbose 1 \
-  -drc_report_iter_step 5
+set routed [concat [dict keys $touched] $new_nets]
+utl::info FLW 907 "ECO: [llength $edits] inverters, [dict size $touched] nets routed again and [llength $new_nets] new"
+
+# Routing
+# The changed nets are routed in a session of their own, with every other
+# net held, and only their wiring comes back into this database.
+set route_dir $results/route
+file mkdir $route_dir
+write_def $route_dir/edited.def
+
+# A held net named in a violation that is left joins the routed nets for the
+# next round. Supply nets are never routed.
+set rounds 4
+for {set round 1} {$round <= $rounds} {incr round} {
+  set file [open $route_dir/nets.txt w]
+  puts $file [join $routed "\n"]
+  close $file
+  file delete -force $route_dir/routed.odb
+  exec env ROUTE_DEF=$route_dir/edited.def ROUTE_NETS=$route_dir/nets.txt ROUTE_DB=$route_dir/routed.odb \
+    ROUTE_REPORTS=$route_dir openroad -no_init -threads 8 -exit [file join $eco_dir route.tcl] \
+    >& $route_dir/route$round.log
+  file copy -force $route_dir/route_drc.rpt $reports/dither_drc$round.rpt
+  utl::info FLW 925 "ECO, round $round: [exec grep -h FLW-0920 $route_dir/route$round.log]"
+  utl::info FLW 925 "ECO, round $round: [exec grep -h FLW-0923 $route_dir/route$round.log]"
+  if {[file exists $route_dir/routed.odb]} {
+    break
+  }
+  set released {}
+  foreach {-> name} [regexp -all -inline {net:(\S+)} [exec cat $route_dir/route_drc.rpt]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && $name ni $routed && $name ni $released} {
+      lappend released $name
+    }
+  }
+  if {$released eq "" || $round == $rounds} {
+    utl::error FLW 929 "ECO: routing violations left after round $round, see $reports/dither_drc$round.rpt"
+  }
+  utl::info FLW 930 "ECO, round $round: [llength $released] neighbouring nets routed again: $released"
+  foreach name $released {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set routed [concat $routed $released]
+  write_def $route_dir/edited.def
+}
+
+# The routing session reads the same LEFs, so its layer and tech via ids are
+# this database's. dbWire append copies the wire as it is, and each copy is
+# then decoded against its source by name and coordinate.
+proc wire_items {wire} {
+  set items {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    } elseif {$opcode == $odb::dbWireDecoder_PATH} {
+      lappend items path [[$decoder getLayer] getName] [$decoder getWireType]
+    } elseif {$opcode == $odb::dbWireDecoder_JUNCTION} {
+      lappend items junction [$decoder getJunctionValue] [$decoder getWireType]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+      lappend items point [$decoder getPoint]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lappend items point [$decoder getPoint_ext]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      lappend items via [[$decoder getTechVia] getName]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      lappend items rect
+    } else {
+      return [list unexpected $opcode]
+    }
+  }
+  return $items
+}
+
+proc copy_wire {source target} {
+  set source_items [wire_items [$source getWire]]
+  if {[lindex $source_items 0] eq "unexpected"} {
+    utl::error FLW 926 "ECO: net [$target getName] has wire opcode [lindex $source_items 1], which is not copied"
+  }
+  set wire [odb::dbWire_create $target]
+  $wire append [$source getWire]
+  if {[wire_items $wire] ne $source_items || [$wire length] != [[$source getWire] length]} {
+    utl::error FLW 927 "ECO: the copied wire of net [$target getName] differs from the routed one"
+  }
+}
+
+set route_db [odb::dbDatabase_create]
+odb::read_db $route_db $route_dir/routed.odb
+set route_block [[$route_db getChip] getBlock]
+foreach name $routed {
+  copy_wire [$route_block findNet $name] [$block findNet $name]
+}
+odb::dbDatabase_destroy $route_db
+utl::info FLW 928 "ECO: wiring of [llength $routed] nets copied from the routing session"
 
 # Antennas
 set antenna_nets [check_antennas -report_file $reports/dither_antennas.log]
