@@ -128,7 +128,7 @@ DITHER_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pahrump_demod/dither
 DITHER_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/pahrump_demod/dither
 DITHER_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/pahrump_demod/dither
 DITHER_SYNTH_INPUTS = $(DITHER_PATCH) $(sort $(wildcard rtl/*.sv)) constraints/pahrump_demod.sdc flow/config.mk
-DITHER_ECO_INPUTS = eco/dither_reset/eco.tcl eco/dither_reset/route.tcl eco/dither_reset/decap_check.tcl flow/extract_corners.tcl flow/fastroute.tcl constraints/pahrump_demod.sdc
+DITHER_ECO_INPUTS = eco/dither_reset/eco.tcl eco/dither_reset/route.tcl eco/dither_reset/wire_patches.tcl eco/dither_reset/decap_check.tcl flow/extract_corners.tcl flow/fastroute.tcl constraints/pahrump_demod.sdc
 
 .PHONY: synth-dither eco-dither
 synth-dither: eco-dither-rtl

@@ -943,6 +943,23 @@ exactly, so no cell moves and no gap needs new fill. The D and Q nets
 of the 13 flops are routed again and the 26 short nets between flop and
 inverter are new.
 
+Only those nets, and neighbours in their way, get new wiring. A detailed
+route of the whole block would also redraw about 50 clock nets, because 1.0
+places its decaps after routing and some sit nearer a clock via than the
+tree's non-default spacing allows, although the kit's rules pass them. The
+stage therefore routes the changed nets in a session of its own, read from
+the edited DEF, in which every other net is held as special wiring with its
+segments, vias and the router's patches, and copies only their wiring back
+into 1.0's database. Two kinds of neighbour are routed with them. A net
+with Metal1 within spacing of a new inverter is routed from the start,
+because the router checks no held wire against a placed pin. A held net
+named in a violation that the router cannot clear is released for a
+further round. Clock nets are never released, and the stage stops if
+violations are left after four rounds. The router keeps only the LEF
+spacing to special wiring, so in the routing session each held net with
+the tree's non-default rule is widened by the rule's extra spacing, and new
+wires keep 1.0's clock spacing.
+
 The scan chains keep their order. The chain's link from a changed flop to
 the next scan input stays on the flop's own Q pin, ahead of the new
 inverter, so the chains shift exactly the bits that they shifted in 1.0.
@@ -965,4 +982,5 @@ the stage repairs nothing and stops if timing misses.
 
 After the ECO the block has 45,091 placed cells, 26 more than 1.0, and
 26 decap cells fewer. The figures of both releases are in
-``runs/07_dither_eco.rst``.
+``runs/08_dither_route.rst``, and the first ECO run, which routed the
+whole block, is in ``runs/07_dither_eco.rst``.

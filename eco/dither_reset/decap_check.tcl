@@ -7,6 +7,7 @@
 # session the walk over the wires stopped with a Tcl parse error.
 
 read_db $::env(DECAP_CHECK_DB)
+source [file join [file dirname [file normalize [info script]]] wire_patches.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -59,6 +60,11 @@ foreach net [$block getNets] {
         add_shape [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
           [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
       }
+    }
+  }
+  foreach patch [wire_patches [$net getWire]] {
+    if {[lindex $patch 0] eq $metal1} {
+      add_shape {*}[lrange $patch 1 end]
     }
   }
 }

@@ -25,6 +25,7 @@ foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
 read_db $::env(ECO_DB_IN)
 source $platform/setRC.tcl
 source $flow_dir/fastroute.tcl
+source $eco_dir/wire_patches.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -220,15 +221,95 @@ foreach net [dict values $touched] {
 set routed [concat [dict keys $touched] $new_nets]
 utl::info FLW 907 "ECO: [llength $edits] inverters, [dict size $touched] nets routed again and [llength $new_nets] new"
 
+# Nets over the new cells
+# The inverters have Metal1 pins where the decaps had none. The router
+# checks no held wire against a placed pin, because neither can move, so a
+# net with Metal1 within spacing of a new cell is routed with the changed
+# nets.
+set metal1 [[$db getTech] findLayer Metal1]
+set spacing [$metal1 getSpacing]
+set areas {}
+foreach edit $edits {
+  lassign $edit bit pin
+  set box [[$block findInst u_diffrot/dither_reset_[string tolower $pin]_${bit}_inverter] getBBox]
+  lappend areas [list [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
+    [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+}
+
+proc metal1_boxes {wire} {
+  set boxes {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] eq $::metal1} {
+            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+      } elseif {[$shape getTechLayer] eq $::metal1} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  foreach patch [wire_patches $wire] {
+    if {[lindex $patch 0] eq $::metal1} {
+      lappend boxes [lrange $patch 1 end]
+    }
+  }
+  return $boxes
+}
+
+set covering {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $routed} {
+    continue
+  }
+  set over 0
+  foreach box [metal1_boxes [$net getWire]] {
+    lassign $box x1 y1 x2 y2
+    foreach area $areas {
+      lassign $area ax1 ay1 ax2 ay2
+      if {$x2 > $ax1 && $x1 < $ax2 && $y2 > $ay1 && $y1 < $ay2} {
+        set over 1
+        break
+      }
+    }
+    if {$over} {
+      break
+    }
+  }
+  if {$over} {
+    lappend covering [$net getName]
+  }
+}
+foreach name $covering {
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+}
+set routed [concat $routed $covering]
+utl::info FLW 931 "ECO: [llength $covering] nets with Metal1 over the new cells routed again: $covering"
+
 # Routing
 # The changed nets are routed in a session of their own, with every other
 # net held, and only their wiring comes back into this database.
 set route_dir $results/route
+file delete -force $route_dir {*}[glob -nocomplain $reports/dither_drc*.rpt]
 file mkdir $route_dir
 write_def $route_dir/edited.def
 
 # A held net named in a violation that is left joins the routed nets for the
-# next round. Supply nets are never routed.
+# next round. Supply and clock nets are never routed, so the clock tree's
+# wiring stays 1.0's.
 set rounds 4
 for {set round 1} {$round <= $rounds} {incr round} {
   set file [open $route_dir/nets.txt w]
@@ -245,11 +326,20 @@ for {set round 1} {$round <= $rounds} {incr round} {
     break
   }
   set released {}
+  set clocks {}
   foreach {-> name} [regexp -all -inline {net:(\S+)} [exec cat $route_dir/route_drc.rpt]] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && $name ni $routed && $name ni $released} {
+    if {$net eq "NULL" || [$net isSpecial] || $name in $routed || $name in $released || $name in $clocks} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+      lappend clocks $name
+    } else {
       lappend released $name
     }
+  }
+  if {$clocks ne ""} {
+    utl::warn FLW 935 "ECO, round $round: clock nets named in violations stay held: $clocks"
   }
   if {$released eq "" || $round == $rounds} {
     utl::error FLW 929 "ECO: routing violations left after round $round, see $reports/dither_drc$round.rpt"
@@ -267,7 +357,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
 # The routing session reads the same LEFs, so its layer and tech via ids are
 # this database's. dbWire append copies the wire as it is, and each copy is
-# then decoded against its source by name and coordinate.
+# then compared with its source entry by entry, and decoded by name.
 proc wire_items {wire} {
   set items {}
   set decoder [odb::dbWireDecoder]
@@ -301,8 +391,14 @@ proc copy_wire {source target} {
     utl::error FLW 926 "ECO: net [$target getName] has wire opcode [lindex $source_items 1], which is not copied"
   }
   set wire [odb::dbWire_create $target]
-  $wire append [$source getWire]
-  if {[wire_items $wire] ne $source_items || [$wire length] != [[$source getWire] length]} {
+  set source_wire [$source getWire]
+  $wire append $source_wire
+  set same [expr {[wire_items $wire] eq $source_items && [$wire length] == [$source_wire length]}]
+  for {set index 0} {$same && $index < [$wire length]} {incr index} {
+    set same [expr {[$wire getOpcode $index] == [$source_wire getOpcode $index]
+      && [$wire getData $index] == [$source_wire getData $index]}]
+  }
+  if {!$same} {
     utl::error FLW 927 "ECO: the copied wire of net [$target getName] differs from the routed one"
   }
 }
