@@ -11,8 +11,14 @@ work=$out/mutant_$number
 rm -rf "$work"
 mkdir -p "$work/rtl"
 
+# Sources of the release under test, release 1.0 unless DESIGN names
+# another description (eco/dither_reset/design.json for 1.1)
+design=${DESIGN:-design.json}
+files=$(cd "$root" && python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('$design'))['files']))")
+control=$(printf '%s\n' $files | grep '/demod_ctrl\.sv$')
+
 # Mutated copy of the control, renamed
-cp "$root/rtl/demod_ctrl.sv" "$work/rtl/demod_ctrl.sv"
+cp "$control" "$work/rtl/demod_ctrl.sv"
 (cd "$work" && patch -s -p1 < "$here/mutant_$number.patch")
 sed 's/^module demod_ctrl (/module demod_ctrl_mutant (/' "$work/rtl/demod_ctrl.sv" > "$work/demod_ctrl_mutant.sv"
 
@@ -33,7 +39,6 @@ case "$number" in
 esac
 
 # Flat netlist without the RTL's own assertions
-files=$(cd "$root" && python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('design.json'))['files']))")
 yosys -q -l "$work/prepare.log" -p "
   read_slang --empty-blackboxes --top mutant_miter $options $files $work/demod_ctrl_mutant.sv $here/sram_models.sv $here/miter.sv
   hierarchy -top mutant_miter
