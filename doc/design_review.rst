@@ -349,3 +349,69 @@ what a shift of all zeros and all ones loads, the configuration path, the
 first draw at every g (from 1 it is zero at every g), the walk at every g
 and bin counts 1 to 256 against random bits, the clock-to-Q and inverter
 delays, and the sizes of ``sg13g2_inv_2`` and ``sg13g2_decap_4``.
+
+ECO routing
+~~~~~~~~~~~
+
+After run 07 the ECO stage was changed to route only the changed nets,
+with every other net held as special wiring (specification, Release 1.1
+ECO). The two routing scripts and the specification's paragraph were read
+by a reviewer with no part in them, who checked the held geometry against
+1.0's wires and the DEF, and the routed nets against the held shapes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-28
+     - ``dbWirePathItr`` leaves out the router's patches, so 74,909
+       patches on 31,055 held nets were missing in the routing session.
+       The new wire of ``u_diffrot/dither_reset_q_14`` ran through the
+       Metal3 patch of ``u_diffrot/_00165_``, and three Metal2 gaps of
+       0.17 um (0.21 um asked) were left. The router reported nothing,
+       because both shapes were fixed.
+     - high
+     - ``wire_patches.tcl`` reads the patches from the wire's entries.
+       The routing session holds them, and the check for nets over the
+       new cells and the decap check include them.
+     - sign-off ``lvs`` (the short), ``drc``
+   * - DR-29
+     - A violation that names a clock leaf net (1,367 of the 1,575 clock
+       nets have no non-default rule, and the dither flops' leaf runs
+       beside their D and Q pins) released it, and it would have been
+       routed again as a plain signal, against the plan's unchanged clock
+       wiring.
+     - high
+     - A clock net or a net with a non-default rule is never released.
+       A warning names it, and the stage stops if its violation stays.
+     - warning FLW-0935 and goal ``nets_rerouted``; no run has named a
+       clock net
+   * - DR-30
+     - The router keeps only the LEF spacing to special wiring. Three
+       released neighbours came within 0.22 um of
+       ``clknet_0_g_lane[0].u_lane/word_hold_clk`` on Metal3 against the
+       rule's 0.42 um. Counted from the DEF, 12 signal shapes on 3 nets
+       are that near a clock net in 1.0, and 30 on 6 nets after the ECO.
+     - medium
+     - In the routing session each held net with the rule also gets its
+       segments and patches widened by the rule's extra spacing. The
+       count is back to 1.0's 12 shapes on 3 nets.
+     - the DEF count, run once on the trial result
+   * - DR-31
+     - Reports and logs of an earlier run with more rounds stayed in the
+       report and routing folders.
+     - low
+     - The stage deletes the routing folder and the earlier reports
+       first.
+     - none
+
+Checked without a fault: every held segment (261,740) and via (295,846)
+equals 1.0's wire, extensions included, every non-special net outside the
+list is held and every listed net is copied, the copy check catches a
+wrong layer or via, the rounds end after four and every failure stops the
+stage, and nothing depends on file dates.

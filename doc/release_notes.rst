@@ -20,23 +20,31 @@ the layout change is a scripted stage (``eco/dither_reset/eco.tcl``) on
 1.0's final database. Each of the 13 register bits that now reset to 1
 keeps its flop, which from now on stores the inverse of the bit, and gains
 an ``sg13g2_inv_2`` on D and another on Q, each on the sites of one decap
-cell. No other cell moved. Run 07, one ``make signoff
-SIGNOFF_FLAGS=--record`` in a fresh clone at commit ``2f3bda4``, gave::
+cell. No other cell moved. The stage routes only the nets that the
+inverters change, and the neighbours whose wires block them, with every
+other net held as it was. Run 08, one ``make signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone at commit ``9308ea7``, gave::
 
     SIGNOFF PASS pahrump_demod: 30 passed; not applicable: frozen, rebuilt, levels, record
-    SIGNOFF OPEN pahrump_demod_dither (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, record
+    SIGNOFF FAIL pahrump_demod_dither (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, record
 
-Release 1.1 is therefore not signed off. Its one open item is a goal of
-the ECO's own plan, ``nets_rerouted`` (below). Every limit of the
-specification is met, 13 of 13 planted faults are caught, and the
-project's own checks pass on its database. Release 1.0 repeated run 06
-exactly. The figures of run 07:
+Every goal of 1.1 was met, and the goals check failed only because the
+pending row of run 07's miss was still in place. Commit ``bb184d6``
+removes the row and nothing else, and the sign-off command alone, run
+again with ``--record`` on run 08's build at that commit, gave::
+
+    SIGNOFF PASS pahrump_demod_dither: 31 passed; not applicable: rebuilt, levels, record
+
+Release 1.1 is signed off. Every limit of the specification and every goal
+of the ECO's plan is met, 13 of 13 planted faults are caught, and the
+project's own checks pass on its database. Release 1.0 repeated runs 06
+and 07 exactly. The figures of run 08:
 
 ==========================================  ==================  ==================
-figure                                      1.0 (run 07)        1.1 (run 07)
+figure                                      1.0 (run 08)        1.1 (run 08)
 ==========================================  ==================  ==================
 setup, slow corner                          +0.045 ns           +0.045 ns
-hold, fast corner                           +0.0155 ns          +0.0117 ns
+hold, fast corner                           +0.0155 ns          +0.0155 ns
 scan shift setup, slow corner               +13.53 ns           +13.53 ns
 power, sign-off workload                    52.22 mW            52.23 mW
 standard cells, full load / K = 4 / idle    59.5 / 27.0 /       59.6 / 27.0 /
@@ -45,14 +53,18 @@ idle and K = 4 ratios                       11.8%, 45.3%        11.8%, 45.3%
 IR drop, VDD                                2.80 mV (0.23%)     2.80 mV (0.23%)
 placed cells                                45,065              45,091
 DRC, LVS                                    0, clean            0, clean
+nets rerouted by the ECO                                        62 (plan: at most 104)
 walk at g = 10, 40 dB, 32 bins, after       0.34 / 1.66 rad     0.17 / 1.27 rad
 1,000 / 10,000 pulses
 ==========================================  ==================  ==================
 
-The hold figure moved because the router redrew the first-level clock
-nets near some buffer pins while it connected the new inverters, which
-made one capture clock 4 ps later. ``runs/07_dither_eco.rst`` gives every
-figure of both runs and the frozen checks.
+The first ECO run (run 07) routed the whole block again, which redrew 108
+nets against the plan's ceiling of 104, most of them clock nets near decaps
+that 1.0 placed after routing, and moved fast hold to +0.0117 ns. With
+only the changed nets routed, 62 nets have new wiring and every timing
+figure but the ECO's own paths is 1.0's. ``runs/08_dither_route.rst``
+gives the routing change, every figure of both releases and the frozen
+checks.
 
 What changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -75,15 +87,6 @@ Open in 1.1
 =============================  ===============================================================
 item                           state and figure
 =============================  ===============================================================
-goals:nets_rerouted            The ECO redrew 108 nets against the plan's ceiling of 104. By
-                               our count from the DEF, 52 are the nets that the change made or
-                               touched, 8 are neighbours of the new inverters, 44 are clock
-                               nets in which mostly a via at one buffer pin moved by 0.4 to
-                               0.8 um, and 5 are signal nets elsewhere. The clock nets'
-                               non-default spacing to decap supply metal is already broken in
-                               1.0's database (the kit's rules are met), so any detailed
-                               route redraws them. Timing, the frozen clock tree and DRC
-                               pass.
 mutant_proofs_1_1              As in 1.0: mutant 102 undecided, 108 proved under the core-reset
                                assumption, now also on the 1.1 RTL.
 offset_walk_1_1                The walk that the 16-bit estimate leaves, now at the figure of

@@ -99,3 +99,23 @@ that decided something is beside this table.
      - 0 (router, KLayout), 0 antenna nets
      - 45,065 (1.0), 45,091 (1.1)
      - 2,800,526
+   * - 1.1 routing trials (``08_dither_route.rst``)
+     - b3e6101, then working copies
+     - the ECO stage with held nets on run 07's database of 1.0; LVS short (patches), then clean
+     - +0.045 (sign-off)
+     - 0 (sign-off)
+     - +0.0155 (sign-off, fast)
+     - 0
+     - 0 (router, KLayout), 0 antenna nets
+     - 45,091
+     - 2,800,526
+   * - 08 (``08_dither_route.rst``)
+     - 9308ea7
+     - clean build of 1.0 and the 1.1 ECO with held nets, GDS; 1.0 SIGNOFF PASS, 1.1 SIGNOFF FAIL on a stale pending row, then SIGNOFF PASS at bb184d6
+     - +0.045 (sign-off, both)
+     - 0 (sign-off, both)
+     - +0.0155 (sign-off, fast, both)
+     - 0
+     - 0 (router, KLayout), 0 antenna nets
+     - 45,065 (1.0), 45,091 (1.1)
+     - 2,800,526

@@ -27,11 +27,11 @@ pahrump_demod_dither,core_area_um2,2.80053e+06
 pahrump_demod_dither,die_area_um2,2.87954e+06
 pahrump_demod_dither,excepted_endpoints,1568
 pahrump_demod_dither,exceptions,12
-pahrump_demod_dither,hold_slack_ns,0.011672
+pahrump_demod_dither,hold_slack_ns,0.015506
 pahrump_demod_dither,max_delays_ns,48.333
 pahrump_demod_dither,period_ns,8.333
-pahrump_demod_dither,power_mw,52.2305
-pahrump_demod_dither,setup_slack_ns,0.045188
+pahrump_demod_dither,power_mw,52.2286
+pahrump_demod_dither,setup_slack_ns,0.045211
 pahrump_demod_dither,synth_cells,39729
 pahrump_demod_dither,timed_endpoints,18990
-pahrump_demod_dither,wire_length_um,2.1013e+06
+pahrump_demod_dither,wire_length_um,2.10127e+06

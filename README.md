@@ -10,27 +10,30 @@ CORDIC and adds it into a 32-bit per-bin phase. One AXI4-Stream beat per bin
 leaves on the east edge, 22 cycles after the ADC word that closes the bin.
 Eight single-port SRAMs hold the per-bin state.
 
-![Layout of release 1.1 (run 07): standard cells colored by unit between the eight SRAMs](doc/layout.png)
+![Layout of release 1.1 (run 08): standard cells colored by unit between the eight SRAMs](doc/layout.png)
 
 **Release 1.1 is release 1.0 with one functional ECO: the dither register
 of the offset estimate resets to 0x2545F491 instead of 1**, which removes
 the extra phase walk that the old value gave at some bin counts. The
 change is a patch of the RTL and testbench in `eco/dither_reset/` and a
 scripted stage on 1.0's final database that adds 26 inverters on decap
-sites. Run 07, one `make signoff SIGNOFF_FLAGS=--record` from an empty
-`build/` in a fresh clone at commit `2f3bda4`, rebuilt 1.0 and then the
-ECO, and ran both sign-off configurations and the project's own checks on
-each. Release 1.0 ended in SIGNOFF PASS again, with every figure equal to
-run 06's. **Release 1.1 ended in SIGNOFF OPEN: 30 checks passed, with 13 of
-13 faults caught, and one goal of the ECO's own plan is missed**, which
-stands in `signoff/pending`. The router redrew 108 nets against the plan's
-ceiling of 104, because 1.0's decaps break the clock nets' non-default
-spacing in the router's view, so any detailed route redraws those clock
-nets. Timing, the frozen clock tree and placement, DRC and LVS pass. The
-project's own checks passed on both databases. Later commits change
-documents only. `doc/release_notes.rst` lists
-what each release delivers and what stays open, and `runs/07_dither_eco.rst`
-holds the ECO's plan, its review and the run.
+sites and routes only the nets that they change, with every other net held.
+Run 08, one `make signoff SIGNOFF_FLAGS=--record` from an empty `build/`
+in a fresh clone at commit `9308ea7`, rebuilt 1.0 and then the ECO, and ran
+both sign-off configurations and the project's own checks on each.
+**Release 1.0 ended in SIGNOFF PASS, with every figure equal to runs 06
+and 07.** Release 1.1 met every check and every goal of its plan, but its
+goals check failed on the pending row of run 07's miss, which was still in
+place. With that row removed (commit `bb184d6`, nothing else changed), the
+sign-off command run again on run 08's build gave **SIGNOFF PASS for
+release 1.1, with 13 of 13 faults caught**. The ECO rerouted 62 nets
+against the plan's ceiling of 104, where run 07's full detailed route had
+redrawn 108, and fast hold is back at 1.0's +0.0155 ns. The project's own
+checks passed on both databases. Later commits change documents and
+pending-row text only.
+`doc/release_notes.rst` lists what each release delivers and what stays
+open, `runs/07_dither_eco.rst` holds the ECO's plan, its review and its
+first run, and `runs/08_dither_route.rst` the routing change and run 08.
 
 The RTL of 1.0 is frozen at commit `6a4b6f8` and locked, and 1.1 differs
 from it only by the patch. The die outline that the 54% starting
@@ -39,18 +42,20 @@ utilization gave is 2139.84 x 1345.68 um (2,879,500 um2), with a core of
 
 ## Targets and results
 
-Figures of run 07 (commit `2f3bda4`) for both releases. Release 1.0's are
-run 06's exactly: the sign-off command's, and the project's own checks
-where marked. `runs/signoff.csv` holds the recorded figures of both
-configurations, and the runs are described in `runs/`.
+Figures of run 08 (commit `9308ea7`, with the 1.1 sign-off repeated at
+`bb184d6` after its stale pending row was removed) for both releases.
+Release 1.0's are runs 06 and 07's exactly: the sign-off command's, and
+the project's own checks where marked. `runs/signoff.csv` holds the
+recorded figures of both configurations, and the runs are described in
+`runs/`.
 
-| target | limit | release 1.1 (run 07) | release 1.0 (run 07) | state |
+| target | limit | release 1.1 (run 08) | release 1.0 (run 08) | state |
 |---|---|---|---|---|
 | throughput at K = 1, 2,048 bins | 1 bin per cycle | 1.0 (bench `test=workload`) | 1.0 | met |
 | latency, every bin and K | at most 23 cycles, identical | 22, spread 0 (bench, K = 1, 2, 4 and 8) | 22, spread 0 | met |
 | core_clk setup, slow corner, 5% OCV | slack >= 0 | +0.045 ns | +0.045 ns | met |
-| hold, fast corner | slack >= 0 | +0.0117 ns | +0.0155 ns | met |
-| scan shift at 25 MHz, both clocks | slack >= 0 | setup +13.53 ns, hold +0.0117 ns | setup +13.53 ns, hold +0.0155 ns | met |
+| hold, fast corner | slack >= 0 | +0.0155 ns | +0.0155 ns | met |
+| scan shift at 25 MHz, both clocks | slack >= 0 | setup +13.53 ns, hold +0.0155 ns | setup +13.53 ns, hold +0.0155 ns | met |
 | phase walk, g = 10, 40 dB, 32 bins, after 1,000 / 10,000 pulses | as an independent dither, 0.18 / 1.22 rad, within the 6% scatter of ten runs | 0.17 / 1.27 rad | 0.34 / 1.66 rad | met in 1.1 |
 | placed cells | about 32,000 estimated, about 45,000 planned after synthesis (specification, cell count) | 45,091 | 45,065 | above the estimate, at the corrected planned size |
 | starting utilization, aspect | 54%, 1.6:1 | 54.0%, core 2116.80 x 1323.00 um (`make check-floorplan-dither`) | the same (`make check-floorplan`) | met |
@@ -67,14 +72,12 @@ configurations, and the runs are described in `runs/`.
 | LVS | clean | pass | pass | met |
 | hand-off views | one port list and outline, standing alone | 153 ports, 2139.84 x 1345.68 um in every view, no outside file, pin tables as the LEF (`make check-views`) | the same | met |
 | ECO: cells added, removed, moved, resized | 26, 0, 0, 0 (plan) | 26, 0, 0, 0; the 26 decaps whose sites the inverters took are fill, which the figures leave out | | met |
-| ECO: nets rerouted | at most 104 (plan) | 108 | | missed, in `signoff/pending` |
+| ECO: nets rerouted | at most 104 (plan) | 62: the 52 changed nets and 10 neighbours (run 07: 108) | | met |
 
-Open items stand in `signoff/pending`, by release. In 1.1 the ECO's
-router redrew 108 nets against the plan's ceiling of 104, mostly clock nets
-in which a via at one buffer pin moved by under a micron. Mutant 102 is
-undecided in both releases, and the offset estimate's phase walk is given
-in the specification for each release. 1.0's list keeps the dither
-correlation that 1.1 removes.
+Open items stand in `signoff/pending`, by release, as the project's own
+rows. Mutant 102 is undecided in both releases, and the offset estimate's
+phase walk is given in the specification for each release. 1.0's list
+keeps the dither correlation that 1.1 removes.
 
 ## Sign-off
 
@@ -160,7 +163,7 @@ database and the floorplan check.
 | `make ci` | the continuous-integration checks above |
 
 A stage reruns when the content of its inputs changes. From a clean clone,
-`make signoff` takes about three hours on 8 threads (180 minutes in run 07,
+`make signoff` takes about three hours on 8 threads (172 minutes in run 08,
 of which release 1.0 took about two).
 
 ## Repository
