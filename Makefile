@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 GP_INPUTS = flow/post_global_place.tcl flow/ties.tcl $(wildcard flow/scan_stitch.tcl)
 PLACE_INPUTS = flow/post_detail_place.tcl
 
-# run_stage NAME, earlier stamp, inputs, ORFS steps, result
+# run_stage NAME, earlier stamp, inputs, ORFS steps, result[, ORFS command]
 define run_stage
 	@mkdir -p $(STAMPS)
 	@digest=$$(cat $(2) /dev/null | sha256sum; sha256sum $(3) /dev/null | sha256sum); \
@@ -33,19 +33,23 @@ define run_stage
 	  echo "$(1): inputs unchanged, kept"; \
 	else \
 	  rm -f $(STAMPS)/$(1); \
-	  $(ORFS) $(4); \
+	  $(or $(6),$(ORFS)) $(4); \
 	  echo "$$digest" > $(STAMPS)/$(1); \
 	fi
 endef
 
-# stage_figures STAGE: timing at both corners and the run's figures for the
-# run table, in build/flow/runs/STAGE.txt
+# stage_figures STAGE[, variant]: timing at both corners and the run's
+# figures for the run table, in build/flow/runs/STAGE.txt, or for a variant
+# other than base in build/flow/runs/VARIANT/STAGE.txt
 define stage_figures
-	@mkdir -p $(FLOW_WORK)/runs
-	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_LOGS=$(FLOW_LOGS) FLOW_REPORTS=$(FLOW_REPORTS) REPORT_STAGE=$(1) \
-	  openroad -no_init -threads 4 -exit flow/stage_figures.tcl > $(FLOW_WORK)/runs/$(1).log 2>&1 \
-	  || { tail -20 $(FLOW_WORK)/runs/$(1).log; exit 1; }
-	@cat $(FLOW_WORK)/runs/$(1).txt
+	@mkdir -p $(FLOW_WORK)/runs/$(2)
+	FLOW_RESULTS=$(FLOW_WORK)/results/ihp-sg13g2/pahrump_demod/$(or $(2),base) \
+	  FLOW_LOGS=$(FLOW_WORK)/logs/ihp-sg13g2/pahrump_demod/$(or $(2),base) \
+	  FLOW_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g2/pahrump_demod/$(or $(2),base) \
+	  FIGURES_DIR=$(FLOW_WORK)/runs/$(2) REPORT_STAGE=$(1) \
+	  openroad -no_init -threads 4 -exit flow/stage_figures.tcl > $(FLOW_WORK)/runs/$(2)/$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/runs/$(2)/$(1).log; exit 1; }
+	@cat $(FLOW_WORK)/runs/$(2)/$(1).txt
 endef
 
 .PHONY: synth floorplan gp place
@@ -158,8 +162,23 @@ eco-dither: eco
 	fi
 	@grep -E "FLW-09(0[3-9]|[12][0-9]|30)" $(DITHER_LOGS)/eco.log | grep -v FLW-0904
 
+# Shapes within the clock tree's non-default spacing
+# 1.1 must list exactly the shapes that 1.0 lists, because the ECO routes no
+# clock net and holds the rule's spacing around every net that it routes.
+.PHONY: check-ndr-spacing
+check-ndr-spacing: eco-dither
+	NDR_SPACING_DB=$(ECO_RESULTS)/6_final.odb openroad -no_init -exit eco/dither_reset/ndr_spacing.tcl \
+	  > $(DITHER_LOGS)/ndr_spacing_1.0.log 2>&1 || { tail -20 $(DITHER_LOGS)/ndr_spacing_1.0.log; exit 1; }
+	NDR_SPACING_DB=$(DITHER_RESULTS)/6_final.odb openroad -no_init -exit eco/dither_reset/ndr_spacing.tcl \
+	  > $(DITHER_LOGS)/ndr_spacing_1.1.log 2>&1 || { tail -20 $(DITHER_LOGS)/ndr_spacing_1.1.log; exit 1; }
+	@grep -h FLW-0957 $(DITHER_LOGS)/ndr_spacing_1.0.log $(DITHER_LOGS)/ndr_spacing_1.1.log
+	diff <(grep FLW-0956 $(DITHER_LOGS)/ndr_spacing_1.0.log | sort) <(grep FLW-0956 $(DITHER_LOGS)/ndr_spacing_1.1.log | sort)
+
 # Hand-off views
 include flow/views.mk
+
+# Release 1.2: power recovery
+include flow/power/power.mk
 
 # Layout checks and picture
 .PHONY: check-layout layout-picture
@@ -244,6 +263,11 @@ signoff-dither:
 	$(MAKE) checks $(DITHER_CHECKS) || status=1; \
 	$(MAKE) check-floorplan-dither || status=1; \
 	exit $$status
+
+# Power of release 1.1 by group, unit and cell kind
+.PHONY: power-breakdown-dither
+power-breakdown-dither: eco-dither
+	$(MAKE) power-breakdown $(DITHER_CHECKS) POWER_TABLES=build/checks/power_tables_1_1.txt
 
 # Generated test cases
 # The committed cases must be what the generator and the model give now.

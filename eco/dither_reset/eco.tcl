@@ -316,9 +316,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts $file [join $routed "\n"]
   close $file
   file delete -force $route_dir/routed.odb
-  exec env ROUTE_DEF=$route_dir/edited.def ROUTE_NETS=$route_dir/nets.txt ROUTE_DB=$route_dir/routed.odb \
+  set failed [catch {exec env ROUTE_DEF=$route_dir/edited.def ROUTE_NETS=$route_dir/nets.txt ROUTE_DB=$route_dir/routed.odb \
     ROUTE_REPORTS=$route_dir openroad -no_init -threads 8 -exit [file join $eco_dir route.tcl] \
-    >& $route_dir/route$round.log
+    >& $route_dir/route$round.log}]
+  if {$failed} {
+    catch {exec grep -h -m1 -F {[ERROR} $route_dir/route$round.log} line
+    utl::error FLW 937 "ECO, round $round: the routing session stopped, see $route_dir/route$round.log: $line"
+  }
   file copy -force $route_dir/route_drc.rpt $reports/dither_drc$round.rpt
   utl::info FLW 925 "ECO, round $round: [exec grep -h FLW-0920 $route_dir/route$round.log]"
   utl::info FLW 925 "ECO, round $round: [exec grep -h FLW-0923 $route_dir/route$round.log]"
