@@ -55,3 +55,11 @@ fault-open-gates-netlist:
 
 fault-unreset-netlist:
 	python3 checks/reset_x.py --netlist $(CHECK_NETLIST) --unreset m_axis_tvalid --work build/checks/faults/reset --write build/checks/faults/unreset.v
+
+# Standard-cell power by group, unit and cell kind, from the same bench
+# windows as check-power. Tables for the run record, not a check of a target.
+POWER_TABLES ?= build/checks/power_tables.txt
+.PHONY: power-breakdown
+power-breakdown:
+	python3 checks/power_ratios.py --db $(CHECK_DB) --spef $(CHECK_SPEF) --bench $(CHECK_BENCH) \
+	  --work build/checks/power_tables --breakdown $(POWER_TABLES)

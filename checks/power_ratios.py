@@ -11,6 +11,7 @@ from pathlib import Path
 
 from gatesim import RESULTS, ROOT, CheckError, cell_models, macros, netlist_from, pdk_root, run, sram_models
 from saif_activity import write_tcl
+import power_tables
 
 HERE = Path(__file__).resolve().parent
 RUNS = ["workload", "k4", "idle"]
@@ -126,7 +127,7 @@ def netlist_names(netlist, models):
     return masters, ports, inputs
 
 
-def measure(database, spef, activity, work, test):
+def measure(database, spef, activity, work, test, breakdown=None):
     environment = dict(os.environ)
     environment.update({
         "DB": str(database),
@@ -135,12 +136,15 @@ def measure(database, spef, activity, work, test):
         "ACTIVITY": str(activity),
         "SPEF": str(spef) if spef else "",
         "PLATFORM_RC": "/opt/orfs/flow/platforms/ihp-sg13g2/setRC.tcl",
+        "BREAKDOWN": str(breakdown) if breakdown else "",
     })
     output = run(["openroad", "-no_init", "-threads", "1", "-exit", str(HERE / "power_report.tcl")],
                  work, timeout=1800, env=environment)
     (work / f"{test}.power.txt").write_text(output)
     if "POWER" not in output:
         raise CheckError(f"{test}: no power report")
+    if breakdown and not re.search(r"^BREAKDOWN \d+ instances$", output, flags=re.M):
+        raise CheckError(f"{test}: no power of the instances")
     annotation, power = output.split("POWER", 1)
     counts = dict((origin, int(count)) for origin, count in
                   re.findall(r"^(\w+)\s+(\d+)\s*$", annotation.split("ANNOTATION", 1)[-1], flags=re.M))
@@ -175,6 +179,8 @@ def main():
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/power")
     parser.add_argument("--open-gates", action="store_true",
                         help="simulate with every clock gate held open; the check must then fail")
+    parser.add_argument("--breakdown", type=Path, metavar="FILE",
+                        help="also write the power of each run by group, unit and cell kind there")
     parser.add_argument("--write", type=Path, metavar="NETLIST",
                         help="with --open-gates, write the netlist with the gates held open there and stop")
     args = parser.parse_args()
@@ -218,7 +224,9 @@ def main():
             activities[test] = work / f"{test}.activity.tcl"
             write_tcl(runs[test]["saif"], SCOPE, masters, ports, inputs, PERIOD_PS, activities[test])
         with ThreadPoolExecutor(max_workers=3) as pool:
-            powers = dict(zip(RUNS, pool.map(lambda test: measure(database, spef, activities[test], work, test), RUNS)))
+            powers = dict(zip(RUNS, pool.map(
+                lambda test: measure(database, spef, activities[test], work, test,
+                                     work / f"{test}.breakdown.csv" if args.breakdown else None), RUNS)))
     except CheckError as error:
         print(f"error: {error}")
         print("power ratios: FAIL")
@@ -246,6 +254,13 @@ def main():
         if share < ANNOTATED_MIN:
             failures.append(f"{test}: only {share:.1f}% of pins have simulated activity")
     print()
+    if args.breakdown:
+        try:
+            power_tables.write({test: work / f"{test}.breakdown.csv" for test in RUNS}, cells, args.breakdown,
+                               f"Standard-cell power of {args.db}, typical corner, bench windows")
+            print(f"power by group, unit and cell kind in {args.breakdown}")
+        except CheckError as error:
+            failures.append(str(error))
     if cells["workload"] <= 0.0:
         failures.append("full-load power is zero")
     else:

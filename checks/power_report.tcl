@@ -27,3 +27,8 @@ puts "ANNOTATION"
 report_activity_annotation
 puts "POWER"
 report_power -digits 6
+
+# Power of every instance, when asked for
+if {[info exists ::env(BREAKDOWN)] && $::env(BREAKDOWN) ne ""} {
+  source [file join [file dirname [info script]] power_breakdown.tcl]
+}

@@ -10,7 +10,7 @@ set results $::env(FLOW_RESULTS)
 set logs $::env(FLOW_LOGS)
 set reports $::env(FLOW_REPORTS)
 set stage $::env(REPORT_STAGE)
-set flow_work [file dirname [file dirname [file dirname [file dirname $results]]]]
+set figures_dir $::env(FIGURES_DIR)
 
 set platform /opt/orfs/flow/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -36,10 +36,10 @@ switch -glob $stage {
   }
   default {
     set parasitics "extracted, RC 12% up at slow and down at fast"
-    set spef_prefix $flow_work/runs/$stage
+    set spef_prefix $figures_dir/$stage
     exec env EXTRACT_DB=$results/$stage.odb EXTRACT_PREFIX=$spef_prefix \
       openroad -no_init -exit [file join [file dirname [info script]] extract_corners.tcl] \
-      >& $flow_work/runs/${stage}_extract.log
+      >& $figures_dir/${stage}_extract.log
     read_spef -corner slow ${spef_prefix}_slow.spef
     read_spef -corner fast ${spef_prefix}_fast.spef
   }
@@ -93,12 +93,16 @@ foreach path [find_timing_paths -path_delay max -to [get_ports {m_axis_*}] -grou
 set port_skew 0.0
 foreach corner {slow fast} {
   set mean [mean_clock_arrival core_clk $corner]
-  foreach register [lsort -unique $port_registers] {
+  set sum 0.0
+  set port_registers [lsort -unique $port_registers]
+  foreach register $port_registers {
     set clock_pin [get_pins -of_objects $register -filter "name == CLK"]
     set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
     set arrival [sta::time_sta_ui [dict get $arrivals core_clk $corner]]
     set port_skew [expr {max($port_skew, abs($arrival - $mean))}]
+    set sum [expr {$sum + $arrival}]
   }
+  set port_arrival($corner) [expr {$sum / max(1, [llength $port_registers])}]
 }
 
 puts "---- $stage, setup at the slow corner"
@@ -174,13 +178,15 @@ hold_tns_fast_ns %.3f
 hold_wns_slow_ns %.3f
 hold_tns_slow_ns %.3f
 port_register_skew_ns %.3f
+port_register_arrival_slow_ns %.3f
+port_register_arrival_fast_ns %.3f
 overflow %s
 drc_count %s
 cells %d
 cell_area_um2 %.0f
 run_time_min %.1f" $stage $parasitics $setup_wns $setup_tns $setup_count $hold_fast_wns $hold_fast_tns \
-  $hold_slow_wns $hold_slow_tns $port_skew $overflow $drc $cells $cell_area [expr {$seconds / 60.0}]]
+  $hold_slow_wns $hold_slow_tns $port_skew $port_arrival(slow) $port_arrival(fast) $overflow $drc $cells $cell_area [expr {$seconds / 60.0}]]
 puts $figures
-set channel [open $flow_work/runs/$stage.txt w]
+set channel [open $figures_dir/$stage.txt w]
 puts $channel $figures
 close $channel
