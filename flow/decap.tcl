@@ -1,6 +1,6 @@
 # Decoupling capacitance in the fill of the routed layout
 #
-# Run with: DECAP_DB_IN=... DECAP_DB_OUT=... [DECAP_DEF_OUT=...] openroad -no_init -exit flow/decap.tcl
+# Run with: DECAP_DB_IN=... DECAP_DB_OUT=... [DECAP_DEF_OUT=...] [DECAP_PATCHES=1] openroad -no_init -exit flow/decap.tcl
 
 read_db $::env(DECAP_DB_IN)
 set block [ord::get_db_block]
@@ -36,6 +36,13 @@ proc add_shape {x0 y0 x1 y1} {
   }
 }
 
+# The path iterator leaves out the router's patches. Release 1.2 reads them
+# from the wires' entries as well; 1.0's decaps stay as its runs placed them.
+set with_patches [expr {[info exists ::env(DECAP_PATCHES)] && $::env(DECAP_PATCHES)}]
+if {$with_patches} {
+  source [file join [file dirname [file normalize [info script]]] .. eco dither_reset wire_patches.tcl]
+}
+
 set shapes {}
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
@@ -61,6 +68,13 @@ foreach net [$block getNets] {
         if {[$box getTechLayer] ne $metal1} continue
         add_shape [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
           [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+      }
+    }
+  }
+  if {$with_patches} {
+    foreach patch [wire_patches [$net getWire]] {
+      if {[lindex $patch 0] eq $metal1} {
+        add_shape {*}[lrange $patch 1 end]
       }
     }
   }

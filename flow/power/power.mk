@@ -1,0 +1,81 @@
+# Release 1.2: power recovery, included from the Makefile
+#
+# The patched RTL of 1.1 (build/eco/dither_reset) through every stage again
+# in the flow variant power, with the settings of flow/power/config.mk, then
+# the timing ECO rounds and the decaps of 1.0 in the variant power_eco. The
+# stamps are those of 1.0's stages with a power_ prefix, so that 1.0's and
+# 1.1's stages and results are never touched.
+
+POWER_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pahrump_demod/power
+POWER_ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pahrump_demod/power_eco
+POWER_ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/pahrump_demod/power_eco
+POWER_ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/pahrump_demod/power_eco
+POWER_VIEWS := $(CURDIR)/build/views_power
+POWER_THREADS ?= 8
+
+POWER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(ORFS_FLOW)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/power/config.mk WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(ORFS_FLOW) \
+  NUM_CORES=$(POWER_THREADS) FLOW_VARIANT=power
+
+POWER_SYNTH_INPUTS = $(DITHER_PATCH) $(sort $(wildcard rtl/*.sv)) constraints/pahrump_demod.sdc flow/config.mk \
+  flow/power/config.mk
+POWER_FLOORPLAN_INPUTS = $(filter-out flow/floorplan.tcl,$(FLOORPLAN_INPUTS)) flow/power/floorplan.tcl
+POWER_CTS_INPUTS = $(CTS_INPUTS) flow/power/clock_tree.tcl
+POWER_ECO_INPUTS = $(ECO_INPUTS) eco/dither_reset/wire_patches.tcl
+
+.PHONY: power power-synth power-floorplan power-gp power-place power-cts power-route power-finish power-eco
+power: views-power
+
+power-synth: eco-dither-rtl
+	$(call run_stage,power_synth,,$(POWER_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(POWER_RESULTS)/1_synth.odb,$(POWER_ORFS))
+
+power-floorplan: power-synth
+	$(call run_stage,power_floorplan,$(STAMPS)/power_synth,$(POWER_FLOORPLAN_INPUTS),do-floorplan,$(POWER_RESULTS)/2_floorplan.odb,$(POWER_ORFS))
+
+power-gp: power-floorplan
+	$(call run_stage,power_gp,$(STAMPS)/power_floorplan,$(GP_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(POWER_RESULTS)/3_3_place_gp.odb,$(POWER_ORFS))
+
+power-place: power-gp
+	$(call run_stage,power_place,$(STAMPS)/power_gp,$(PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(POWER_RESULTS)/3_place.odb,$(POWER_ORFS))
+
+power-cts: power-place
+	$(call run_stage,power_cts,$(STAMPS)/power_place,$(POWER_CTS_INPUTS),do-4_1_cts do-4_cts,$(POWER_RESULTS)/4_cts.odb,$(POWER_ORFS))
+	$(call stage_figures,4_cts,power)
+
+power-route: power-cts
+	$(call run_stage,power_route,$(STAMPS)/power_cts,$(ROUTE_INPUTS),do-5_1_grt,$(POWER_RESULTS)/5_1_grt.odb,$(POWER_ORFS))
+	$(call stage_figures,5_1_grt,power)
+	$(call run_stage,power_detail_route,$(STAMPS)/power_route,$(DETAIL_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(POWER_RESULTS)/5_route.odb,$(POWER_ORFS))
+	$(call stage_figures,5_route,power)
+
+power-finish: power-route
+	$(call run_stage,power_finish,$(STAMPS)/power_detail_route,$(FINISH_INPUTS),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(POWER_RESULTS)/6_final.gds,$(POWER_ORFS))
+	$(call stage_figures,6_final,power)
+
+# Timing and antenna rounds of flow/eco.tcl, as for 1.0, then decaps that
+# keep clear of the router's patches too
+power-eco: power-finish
+	@mkdir -p $(STAMPS) $(POWER_ECO_LOGS) $(FLOW_WORK)/power/runs
+	@digest=$$(cat $(STAMPS)/power_finish | sha256sum; sha256sum $(POWER_ECO_INPUTS) | sha256sum; echo $(ECO_ROUNDS)); \
+	if [ "$$digest" == "$$(cat $(STAMPS)/power_eco 2>/dev/null)" ] && [ -f $(POWER_ECO_RESULTS)/6_final.gds ]; then \
+	  echo "power-eco: inputs unchanged, kept"; \
+	else \
+	  rm -f $(STAMPS)/power_eco $(POWER_ECO_RESULTS)/6_final.gds $(POWER_ECO_RESULTS)/6_1_merged.gds; \
+	  for round in $(ECO_ROUNDS); do \
+	    ECO_ROUND=$$round FLOW_RESULTS=$(POWER_RESULTS) ECO_RESULTS=$(POWER_ECO_RESULTS) ECO_REPORTS=$(POWER_ECO_REPORTS) \
+	      FLOW_WORK=$(FLOW_WORK)/power openroad -no_init -threads $(POWER_THREADS) -exit flow/eco.tcl \
+	      > $(POWER_ECO_LOGS)/eco$$round.log 2>&1 || { tail -20 $(POWER_ECO_LOGS)/eco$$round.log; exit 1; }; \
+	  done; \
+	  DECAP_DB_IN=$(POWER_ECO_RESULTS)/6_final.odb DECAP_DB_OUT=$(POWER_ECO_RESULTS)/6_final.odb DECAP_PATCHES=1 \
+	    DECAP_DEF_OUT=$(POWER_ECO_RESULTS)/6_final.def openroad -no_init -threads 4 -exit flow/decap.tcl \
+	    > $(POWER_ECO_LOGS)/decap.log 2>&1 || { tail -20 $(POWER_ECO_LOGS)/decap.log; exit 1; }; \
+	  DECAP_CHECK_DB=$(POWER_ECO_RESULTS)/6_final.odb openroad -no_init -exit eco/dither_reset/decap_check.tcl \
+	    > $(POWER_ECO_LOGS)/decap_check.log 2>&1 || { tail -20 $(POWER_ECO_LOGS)/decap_check.log; exit 1; }; \
+	  $(POWER_ORFS) FLOW_VARIANT=power_eco do-gds; \
+	  echo "$$digest" > $(STAMPS)/power_eco; \
+	fi
+	@cat $(FLOW_WORK)/power/runs/eco.txt
+
+.PHONY: views-power
+views-power: power-eco
+	$(call write_views,$(POWER_ECO_RESULTS),$(POWER_VIEWS))
