@@ -23,6 +23,14 @@ PIN_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
 NO_ARCS = {"scan_en", "scan_mode"}
 NO_HOLD = {"core_rst_n", "ring_rst_n"}
 
+# Layers from the bottom up, for the partial antenna areas
+STACK = ("Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
+         "TopVia2", "TopMetal2")
+
+# Timing models that a release may add to the slow and fast functional ones
+EXTRA_MODELS = ("typ", "shift_slow", "shift_fast")
+SCAN_PORTS = {"scan_in", "scan_out"}
+
 TOLERANCE_UM = 0.005
 
 
@@ -51,6 +59,8 @@ def read_lef(path):
                 layer = layer_match.group(1)
             elif rect_match:
                 shapes.append((layer, tuple(float(value) for value in rect_match.groups())))
+        partial = [(match.group(1), float(match.group(2)), match.group(3))
+                   for match in re.finditer(r"ANTENNAPARTIAL(METAL|CUT)AREA ([\d.]+) LAYER (\S+) ;", body)]
         gate = re.search(r"ANTENNAGATEAREA ([\d.]+)", body)
         diff = re.search(r"ANTENNADIFFAREA ([\d.]+)", body)
         pins[match.group(1)] = {
@@ -59,6 +69,7 @@ def read_lef(path):
             "direction": direction.group(1).lower() if direction else None,
             "use": use.group(1).upper() if use else "SIGNAL",
             "shapes": shapes,
+            "partial": partial,
         }
     return {
         "name": macro.group(1) if macro else None,
@@ -85,6 +96,7 @@ def liberty_groups(text):
 
 def read_liberty(path):
     text = path.read_text()
+    library = re.search(r'^\s*library\s*\(\s*"?([^")]+)"?\s*\)', text, re.M)
     cell = re.search(r'\bcell\s*\(\s*"?([^")]+)"?\s*\)', text)
     area = re.search(r"\barea\s*:\s*([\d.]+)", text)
     types = {}
@@ -128,7 +140,7 @@ def read_liberty(path):
             if bit in pins and pins[bit]["direction"] is None:
                 pins[bit]["direction"] = direction
     return {"name": cell.group(1) if cell else None, "area": float(area.group(1)) if area else None,
-            "pins": pins}
+            "pins": pins, "library": library.group(1) if library else None}
 
 
 def read_verilog_ports(path):
@@ -386,6 +398,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("views", nargs="?", default=str(ROOT / "build/views"))
     parser.add_argument("--doc", default=str(ROOT / "doc"), help="the documents, with pin_order.rst")
+    parser.add_argument("--models", nargs="*", default=[], choices=EXTRA_MODELS,
+                        help="further timing models that the release must have")
+    parser.add_argument("--partial-antenna", action="store_true",
+                        help="every signal pin must give its partial antenna areas")
     args = parser.parse_args()
     views = Path(args.views)
     doc = Path(args.doc)
@@ -473,6 +489,24 @@ def main():
         elif pin["direction"] == "output":
             check(pin["diff_area"] > 0, f"output {name} has no ANTENNADIFFAREA in the LEF")
 
+    # Partial antenna areas
+    # Inside the block only metal at or above the pin's own layer reaches the
+    # top level's wire while that is etched, so nothing lower may be given.
+    partial_pins = 0
+    for name, pin in signal_pins.items():
+        if not pin["partial"]:
+            check(not args.partial_antenna, f"{name} has no partial antenna area in the LEF")
+            continue
+        partial_pins += 1
+        lowest = min(STACK.index(layer) for layer, _ in pin["shapes"] if layer in STACK)
+        for kind, area, layer in pin["partial"]:
+            if check(layer in STACK and STACK.index(layer) % 2 == (0 if kind == "METAL" else 1),
+                     f"{name} gives a partial {kind.lower()} area on {layer}"):
+                check(STACK.index(layer) >= lowest and area > 0,
+                      f"{name} gives a partial {kind.lower()} area of {area} on {layer}, below its pin or empty")
+        check(any(layer == STACK[lowest] for kind, _, layer in pin["partial"]),
+              f"{name} gives no partial metal area on its pin layer {STACK[lowest]}")
+
     # Timing arcs
     for corner in ("slow", "fast"):
         for name, pin in liberty[corner]["pins"].items():
@@ -550,6 +584,106 @@ def main():
             check(False, f"{pin_doc} differs from the LEF at line {number}: {line.strip()!r}; "
                          f"python3 flow/pin_order.py rewrites it")
 
+    # Further timing models
+    # Each one present gets the checks of the functional models. A typical
+    # delay must lie between the slow and fast ones, and a shift model must
+    # time every scan port against the clock that the functional model gives
+    # it.
+    extra = {}
+    for name in EXTRA_MODELS:
+        path = views / f"{DESIGN}_{name}.lib"
+        if path.is_file():
+            extra[name] = read_liberty(path)
+        else:
+            check(name not in args.models, f"{path} is missing")
+    for name, model in extra.items():
+        mode, corner = ("shift", name.split("_", 1)[1]) if name.startswith("shift_") else ("func", name)
+        check(model["library"] == f"{DESIGN}_{name}", f"{name} Liberty library is {model['library']}")
+        check(model["name"] == DESIGN, f"{name} Liberty cell is {model['name']}")
+        pins = {pin_name: pin for pin_name, pin in model["pins"].items() if pin_name not in supply_pins}
+        check(set(pins) == set(netlist_ports),
+              f"{name} Liberty and netlist ports differ: {sorted(set(pins) ^ set(netlist_ports))[:8]}")
+        for pin_name, pin in pins.items():
+            if pin_name in netlist_ports:
+                check(pin["direction"] == netlist_ports[pin_name],
+                      f"{pin_name} is {pin['direction']} in the {name} Liberty "
+                      f"and {netlist_ports[pin_name]} in the netlist")
+        check(model["area"] is not None and abs(model["area"] - width * height) < 1.0,
+              f"{name} Liberty area {model['area']} differs from the LEF outline {width * height:.0f} um2")
+        clocks = {pin_name for pin_name, pin in liberty["slow"]["pins"].items() if pin["clock"]}
+        for clock in sorted(clocks):
+            types = {arc[1] for arc in pins.get(clock, {"arcs": []})["arcs"]}
+            check({"min_clock_tree_path", "max_clock_tree_path"} <= types,
+                  f"clock {clock} has no insertion delay in the {name} model")
+        if mode == "func":
+            for pin_name, pin in pins.items():
+                types = {arc[1] for arc in pin["arcs"]}
+                base = pin_name.split("[")[0]
+                if pin["clock"]:
+                    continue
+                if pin["direction"] == "output":
+                    check("rising_edge" in types, f"output {pin_name} has no clock-to-output arc in the {name} model")
+                elif base not in NO_ARCS:
+                    check("setup_rising" in types, f"input {pin_name} has no setup arc in the {name} model")
+                    if base not in NO_HOLD:
+                        check("hold_rising" in types, f"input {pin_name} has no hold arc in the {name} model")
+            continue
+        functional = liberty[corner]["pins"]
+        timed = set()
+        for pin_name, pin in pins.items():
+            if pin_name.split("[")[0] not in SCAN_PORTS:
+                continue
+            wanted = ({"rising_edge"} if pin["direction"] == "output" else {"setup_rising", "hold_rising"})
+            clock = {arc[0] for arc in functional.get(pin_name, {"arcs": []})["arcs"] if arc[1] in wanted}
+            found = {arc[0] for arc in pin["arcs"] if arc[1] in wanted}
+            for kind in sorted(wanted):
+                related = {arc[0] for arc in pin["arcs"] if arc[1] == kind}
+                check(related and related <= clock,
+                      f"{pin_name} has no {kind} arc from {'/'.join(sorted(clock)) or 'a clock'} in the {name} model")
+            timed |= found
+        check(clocks <= timed, f"{name} model times no scan port against {sorted(clocks - timed)}")
+
+    # Corners of the further models
+    # Typical delays lie strictly between the slow and fast ones, and the fast
+    # shift model is faster than the slow one.
+    between = 0
+    orders = []
+    if "typ" in extra:
+        orders.append(("typ", extra["typ"], liberty["slow"], liberty["fast"]))
+    if {"shift_slow", "shift_fast"} <= set(extra):
+        orders.append(("shift", extra["shift_slow"], extra["shift_slow"], extra["shift_fast"]))
+    for name, model, slow, fast in orders:
+        for pin_name, pin in model["pins"].items():
+            slow_arcs = {(arc[0], arc[1]): arc[2] for arc in slow["pins"].get(pin_name, {"arcs": []})["arcs"]}
+            fast_arcs = {(arc[0], arc[1]): arc[2] for arc in fast["pins"].get(pin_name, {"arcs": []})["arcs"]}
+            for related, timing_type, tables in pin["arcs"]:
+                if timing_type not in ("rising_edge", "min_clock_tree_path", "max_clock_tree_path"):
+                    continue
+                for table in ("cell_rise", "cell_fall"):
+                    slow_table = slow_arcs.get((related, timing_type), {}).get(table)
+                    fast_table = fast_arcs.get((related, timing_type), {}).get(table)
+                    if table not in tables or not slow_table or not fast_table:
+                        continue
+                    between += 1
+                    if name == "typ":
+                        check(len(tables[table]) == len(slow_table) == len(fast_table)
+                              and all(fast_value < value < slow_value
+                                      for value, slow_value, fast_value in zip(tables[table], slow_table, fast_table)),
+                              f"typical view is not between the corners: {pin_name} {timing_type} {table} "
+                              f"{max(tables[table])} ns against {max(fast_table)} fast and {max(slow_table)} slow")
+                    else:
+                        check(max(fast_table) < max(slow_table),
+                              f"fast shift view is not faster: {pin_name} {timing_type} {table} "
+                              f"{max(fast_table)} ns against {max(slow_table)} ns slow")
+    if extra:
+        check(between > 0, "no delay arc of the further models was compared between the corners")
+    typ_spef = views / f"{DESIGN}_typ.spef"
+    if typ_spef.is_file():
+        design_name, spef_ports = read_spef_ports(typ_spef)
+        check(design_name == DESIGN, f"typ SPEF design is {design_name}")
+        check(set(spef_ports) == set(netlist_ports),
+              f"typ SPEF and netlist ports differ: {sorted(set(spef_ports) ^ set(netlist_ports))[:8]}")
+
     ports = len(netlist_ports)
     if failures:
         for message in failures[:40]:
@@ -560,7 +694,10 @@ def main():
         return 1
     print(f"views: PASS, {ports} ports agree in LEF, netlist, both Liberty models and both SPEF files; "
           f"outline {width} x {height} um in LEF, GDS and Liberty; {compared} delay tables faster at the fast corner; "
-          f"{stand_alone} views read no other file; pin order in {pin_doc.name} as the LEF gives it")
+          f"{stand_alone} views read no other file; pin order in {pin_doc.name} as the LEF gives it"
+          + (f"; further models {', '.join(extra)} agree, {between} of their delay tables in corner order"
+             if extra else "")
+          + (f"; partial antenna areas on {partial_pins} pins" if partial_pins else ""))
     return 0
 
 
