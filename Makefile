@@ -234,16 +234,21 @@ timing-place: place
 	  openroad -no_init -threads 4 -exit flow/report_timing.tcl | tee $(FLOW_WORK)/timing_place.txt
 
 # Sign-off
-# Every stage from the committed files, then release 1.0 (the eco variant)
-# and release 1.1 (the dither ECO on it), each with its views, the sign-off
-# command and the project's own checks. Every step runs, so that one miss
-# does not hide the next. SIGNOFF_FLAGS=--record writes the run's figures
-# into runs/signoff.csv.
+# Every stage from the committed files, then release 1.0 (the eco variant),
+# release 1.1 (the dither ECO on it) and release 1.2 (flow/power), each with
+# its views, the sign-off command and the project's own checks. Every step
+# runs, so that one miss does not hide the next. SIGNOFF_FLAGS=--record
+# writes the run's figures into runs/signoff.csv.
+# 1.2's flow shares no stage with 1.0's, so it runs in the background from
+# the start, at POWER_THREADS beside 1.0's NUM_CORES, and its log is shown
+# only when it fails.
 SIGNOFF_FLAGS ?=
 DITHER_CHECKS = CHECK_RESULTS=$(DITHER_RESULTS) VIEWS=$(DITHER_VIEWS) CHECK_BENCH=$(DITHER_WORK)/tb/pahrump_demod_tb.sv
 .PHONY: signoff signoff-dither
 signoff:
 	status=0; \
+	mkdir -p $(dir $(POWER_FLOW_LOG)); \
+	$(MAKE) power > $(POWER_FLOW_LOG) 2>&1 & power_flow=$$!; \
 	$(MAKE) views || status=1; \
 	signoff run signoff/pahrump_demod.toml --out build/signoff/pahrump_demod $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
@@ -252,6 +257,8 @@ signoff:
 	$(MAKE) decap-capacitance || status=1; \
 	$(MAKE) signoff-dither || status=1; \
 	$(MAKE) layout-picture || status=1; \
+	wait $$power_flow || { status=1; tail -20 $(POWER_FLOW_LOG); }; \
+	$(MAKE) signoff-power || status=1; \
 	exit $$status
 
 signoff-dither:
@@ -286,11 +293,18 @@ ci:
 	$(MAKE) eco-dither-rtl || status=1; \
 	signoff run signoff/pahrump_demod_dither.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_dither \
 	  || status=1; \
+	signoff run signoff/pahrump_demod_power.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_power \
+	  || status=1; \
 	$(MAKE) gp || status=1; \
 	$(MAKE) check-constraints || status=1; \
 	signoff run signoff/pahrump_demod.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff_early \
 	  || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) power-gp || status=1; \
+	$(MAKE) check-constraints-power || status=1; \
+	signoff run signoff/pahrump_demod_power.toml --early $(POWER_RESULTS)/3_3_place_gp.odb \
+	  --out build/signoff_early_power || status=1; \
+	$(MAKE) check-floorplan-power-gp || status=1; \
 	exit $$status
 
 .PHONY: clean

@@ -132,7 +132,9 @@ foreach inst [$block getInsts] {
     lappend registers $inst
   }
 }
-foreach inst $registers {
+# Every instance first, because held register outputs would change the
+# activity that OpenSTA propagates into cells without an annotation
+foreach inst [$block getInsts] {
   set name [$inst getName]
   set full_power($name) [sta::instance_power [sta::find_instance $name] $scene]
 }
@@ -167,7 +169,6 @@ foreach inst [$block getInsts] {
   } elseif {[is_register $master_name]} {
     set group register
     set kind register
-    set power $full_power($name)
     set clock_internal [lindex $clock_power($name) 0]
   } elseif {![counted $master]} {
     set group other
@@ -197,10 +198,7 @@ foreach inst [$block getInsts] {
       set unit [added_unit $inst]
     }
   }
-  if {$group ne "register"} {
-    set power [sta::instance_power [sta::find_instance $name] $scene]
-  }
-  lassign $power internal switching leakage total
+  lassign $full_power($name) internal switching leakage total
   puts $channel [join [list "\"$name\"" $master_name $kind $group $unit $internal $switching $leakage $total $clock_internal $sinks] ,]
   incr rows
 }

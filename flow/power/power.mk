@@ -10,8 +10,13 @@ POWER_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pahrump_demod/power
 POWER_ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/pahrump_demod/power_eco
 POWER_ECO_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/pahrump_demod/power_eco
 POWER_ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/pahrump_demod/power_eco
+POWER_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/pahrump_demod/power
 POWER_VIEWS := $(CURDIR)/build/views_power
-POWER_THREADS ?= 8
+# make signoff runs this flow beside 1.0's, which takes NUM_CORES = 8 from
+# flow/config.mk, so the two together stay within the machine's 15 cores
+POWER_THREADS ?= 6
+# Log of the flow when make signoff runs it in the background
+POWER_FLOW_LOG = $(FLOW_WORK)/logs/power_flow.log
 
 POWER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(ORFS_FLOW)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/power/config.mk WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(ORFS_FLOW) \
@@ -20,8 +25,8 @@ POWER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(ORFS_FLOW)/Makefi
 POWER_SYNTH_INPUTS = $(DITHER_PATCH) $(sort $(wildcard rtl/*.sv)) constraints/pahrump_demod.sdc flow/config.mk \
   flow/power/config.mk
 POWER_FLOORPLAN_INPUTS = $(filter-out flow/floorplan.tcl,$(FLOORPLAN_INPUTS)) flow/power/floorplan.tcl
-POWER_CTS_INPUTS = $(CTS_INPUTS) flow/power/clock_tree.tcl
-POWER_ECO_INPUTS = $(ECO_INPUTS) eco/dither_reset/wire_patches.tcl
+POWER_CTS_INPUTS = $(CTS_INPUTS) flow/power/clock_tree.tcl flow/power/clock_gates.tcl
+POWER_ECO_INPUTS = $(ECO_INPUTS) eco/dither_reset/wire_patches.tcl eco/dither_reset/decap_check.tcl
 
 .PHONY: power power-synth power-floorplan power-gp power-place power-cts power-route power-finish power-eco
 power: views-power
@@ -77,5 +82,56 @@ power-eco: power-finish
 	@cat $(FLOW_WORK)/power/runs/eco.txt
 
 .PHONY: views-power
+# 1.1's views and, for the chip's timing at typical and in shift mode, three
+# further models, and the pins' partial antenna areas in the LEF
+views-power: export VIEW_PARTIAL_ANTENNA := 1
 views-power: power-eco
-	$(call write_views,$(POWER_ECO_RESULTS),$(POWER_VIEWS))
+	$(call write_views,$(POWER_ECO_RESULTS),$(POWER_VIEWS),typ shift_slow shift_fast)
+
+# Checks before routing, for CI
+.PHONY: check-constraints-power check-floorplan-power-gp
+check-constraints-power: power-gp
+	status=0; \
+	for mode in flow func shift; do \
+	  CHECK_MODE=$$mode FLOW_RESULTS=$(POWER_RESULTS) FLOW_DATABASE=3_3_place_gp.odb FLOW_LOGS=$(POWER_LOGS) \
+	    openroad -no_init -exit flow/check_constraints.tcl || status=1; \
+	done; \
+	exit $$status
+
+# The settings are read from flow/config.mk, because flow/check_floorplan.py
+# cannot follow the include of flow/power/config.mk, which changes no
+# setting that it checks
+check-floorplan-power-gp: power-gp
+	FLOW_RESULTS=$(POWER_RESULTS) FLOW_DATABASE=3_3_place_gp.odb \
+	  openroad -python -no_init -exit flow/check_floorplan.py
+
+# Sign-off of 1.2
+# Every step runs, so that one miss does not hide the next. The timing
+# models and supply pins of 1.2 are compared with 1.1's.
+POWER_CHECKS = CHECK_RESULTS=$(POWER_ECO_RESULTS) VIEWS=$(POWER_VIEWS) CHECK_BENCH=$(DITHER_WORK)/tb/pahrump_demod_tb.sv
+.PHONY: signoff-power check-floorplan-power check-models-power power-breakdown-power
+signoff-power:
+	status=0; \
+	$(MAKE) power || status=1; \
+	signoff run signoff/pahrump_demod_power.toml --out build/signoff/pahrump_demod_power $(SIGNOFF_FLAGS) \
+	  || status=1; \
+	$(MAKE) checks $(POWER_CHECKS) || status=1; \
+	$(MAKE) check-floorplan-power || status=1; \
+	$(MAKE) check-models-power || status=1; \
+	$(MAKE) power-breakdown-dither || status=1; \
+	$(MAKE) power-breakdown-power || status=1; \
+	exit $$status
+
+check-floorplan-power: power-eco
+	FLOW_RESULTS=$(POWER_RESULTS) FLOW_DATABASE=../power_eco/6_final.odb \
+	  openroad -python -no_init -exit flow/check_floorplan.py
+
+check-models-power: views-power views-dither
+	status=0; \
+	python3 checks/model_compare.py $(DITHER_VIEWS) $(POWER_VIEWS) || status=1; \
+	$(CHECK_PYTHON) checks/views.py $(POWER_VIEWS) --models typ shift_slow shift_fast --partial-antenna || status=1; \
+	exit $$status
+
+# Power of 1.2 by group, unit and cell kind, beside 1.1's tables
+power-breakdown-power: power-eco
+	$(MAKE) power-breakdown $(POWER_CHECKS) POWER_TABLES=build/checks/power_tables_1_2.txt
