@@ -37,8 +37,9 @@ power-synth: eco-dither-rtl
 power-floorplan: power-synth
 	$(call run_stage,power_floorplan,$(STAMPS)/power_synth,$(POWER_FLOORPLAN_INPUTS),do-floorplan,$(POWER_RESULTS)/2_floorplan.odb,$(POWER_ORFS))
 
-power-gp: power-floorplan
-	$(call run_stage,power_gp,$(STAMPS)/power_floorplan,$(GP_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(POWER_RESULTS)/3_3_place_gp.odb,$(POWER_ORFS))
+# The placement starts from 1.0's global placement
+power-gp: power-floorplan gp
+	$(call run_stage,power_gp,$(STAMPS)/power_floorplan $(STAMPS)/gp,$(GP_INPUTS) flow/power/seed_placement.tcl,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(POWER_RESULTS)/3_3_place_gp.odb,$(POWER_ORFS))
 
 power-place: power-gp
 	$(call run_stage,power_place,$(STAMPS)/power_gp,$(PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(POWER_RESULTS)/3_place.odb,$(POWER_ORFS))

@@ -1,0 +1,103 @@
+# Global placement from 1.0's cell positions
+#
+# A global placement of 1.2's netlist from scratch spread the CORDIC's first
+# stage over 700 um, and its carry path missed setup by 0.9 ns after the
+# clock tree and by 1.6 ns at global route, with 1.0's tree settings as with
+# 1.2's. 1.0's own placement of the same logic met it. Every cell that is the
+# same cell in 1.0's netlist therefore starts where 1.0's global placement
+# put it, and the placer runs from there instead of from the middle of the
+# core.
+#
+# Synthesis numbers the gates of a module afresh, so in the differential
+# unit, whose RTL the patch changes, most gate names now belong to other
+# gates. A gate counts as the same only if its name, its master and the
+# names of the nets on its pins all match 1.0's netlist before placement
+# (PLACEMENT_SEED_NETLIST). Registers keep the names of the RTL, so a
+# register counts as the same by name and master. The other cells start at
+# the mean place of the cells that they connect to.
+
+proc read_block {file} {
+  if {![file readable $file]} {
+    utl::error FLW 965 "No placement seed $file"
+  }
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $file
+  return [list $db [[$db getChip] getBlock]]
+}
+
+proc signature {inst} {
+  set text [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      append text " [[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
+    }
+  }
+  return $text
+}
+
+lassign [read_block $::env(PLACEMENT_SEED_NETLIST)] netlist_db netlist_block
+lassign [read_block $::env(PLACEMENT_SEED)] seed_db seed_block
+
+set block [ord::get_db_block]
+set seeded 0
+set free {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set same [$netlist_block findInst $name]
+  set seed [$seed_block findInst $name]
+  set register [string match {sg13g2_sdf*} [[$inst getMaster] getName]]
+  if {$same eq "NULL" || $seed eq "NULL" || ![$seed isPlaced] || [[$same getMaster] getName] ne [[$inst getMaster] getName]
+      || (!$register && [signature $same] ne [signature $inst])} {
+    $inst setPlacementStatus NONE
+    lappend free $inst
+    continue
+  }
+  $inst setLocation {*}[$seed getLocation]
+  $inst setPlacementStatus PLACED
+  incr seeded
+}
+odb::dbDatabase_destroy $netlist_db
+odb::dbDatabase_destroy $seed_db
+
+# Cells without a seed, at the mean place of their placed neighbours
+# Each pass places the cells that have a placed neighbour by then, so a cone
+# of new gates fills in from its registers.
+set core [[ord::get_db_block] getCoreArea]
+for {set pass 0} {$pass < 20 && [llength $free]} {incr pass} {
+  set left {}
+  set placed_now {}
+  foreach inst $free {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 32} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+        lassign [$neighbour getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count} {
+      lappend placed_now [list $inst [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+    } else {
+      lappend left $inst
+    }
+  }
+  foreach item $placed_now {
+    lassign $item inst x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set free $left
+}
+foreach inst $free {
+  $inst setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 966 "Placement seed: $seeded cells at 1.0's places, the others beside their neighbours ([llength $free] at the middle)"
