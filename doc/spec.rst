@@ -303,21 +303,21 @@ independent random numbers. The figures are rms walks in radians after
 1,000 / 10,000 pulses, with 32 bins at 40 dB, averaged over 10 runs as
 above:
 
-====================================  =============  =============
-dither                                g = 10         g = 7
-====================================  =============  =============
-register reset to 1 (release 1.0)    0.342 / 1.658  0.061 / 0.192
-independent u_I and u_Q               0.176 / 1.216  0.045 / 0.154
-u_Q independent                       0.166 / 1.181  0.052 / 0.167
-u_I independent                       0.338 / 1.654  0.059 / 0.189
-draws dealt to the bins at random     0.345 / 1.643  0.066 / 0.181
-pulses taken in a random order        0.169 / 1.557  0.048 / 0.195
-top half of the bits independent      0.174 / 1.215  0.048 / 0.151
-bottom half of the bits independent   0.338 / 1.644  0.060 / 0.183
-31 steps per bin instead of 20        0.254 / 1.358  0.054 / 0.148
-reset to 0x2545F491 (release 1.1)    0.166 / 1.273  0.051 / 0.161
-register started at random            0.166 / 1.166  0.043 / 0.167
-====================================  =============  =============
+======================================  =============  =============
+dither                                  g = 10         g = 7
+======================================  =============  =============
+register reset to 1 (release 1.0)       0.342 / 1.658  0.061 / 0.192
+independent u_I and u_Q                 0.176 / 1.216  0.045 / 0.154
+u_Q independent                         0.166 / 1.181  0.052 / 0.167
+u_I independent                         0.338 / 1.654  0.059 / 0.189
+draws dealt to the bins at random       0.345 / 1.643  0.066 / 0.181
+pulses taken in a random order          0.169 / 1.557  0.048 / 0.195
+top half of the bits independent        0.174 / 1.215  0.048 / 0.151
+bottom half of the bits independent     0.338 / 1.644  0.060 / 0.183
+31 steps per bin instead of 20          0.254 / 1.358  0.054 / 0.148
+reset to 0x2545F491 (release 1.1)       0.166 / 1.273  0.051 / 0.161
+register started at random              0.166 / 1.166  0.043 / 0.167
+======================================  =============  =============
 
 So the excess lies in the top bits of u_Q and in the register's start.
 Sharing between I and Q plays no part, since u_I and u_Q never share a bit,
@@ -984,3 +984,145 @@ After the ECO the block has 45,091 placed cells, 26 more than 1.0, and
 26 decap cells fewer. The figures of both releases are in
 ``runs/08_dither_route.rst``, and the first ECO run, which routed the
 whole block, is in ``runs/07_dither_eco.rst``.
+
+Release 1.2 power recovery
+--------------------------
+
+Release 1.2 implements 1.1's RTL again, for lower power, as a drop-in
+replacement for 1.1. The function, the testbench and its cases are 1.1's,
+and the chip keeps the block's outline, pins, pin order and TopMetal1
+supply straps. Everything inside the core is placed, clocked and routed
+again in a flow variant of its own (``flow/power``). The aim is a
+full-load standard-cell power at least 10% below 1.1's, at most 53.6 mW at
+the typical corner by ``make check-power``, with every target above still
+met.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown-dither`` takes 1.1's routed netlist and SPEF with the
+activity of the bench windows that ``make check-power`` uses, and gives the
+power of every cell by group, unit and kind. Register power is split into
+what the clock pin draws with every other pin held (the register clock pins)
+and the rest. The clock network is every buffer, inverter and gate that a
+clock port reaches, and a cell counts below the gates when a clock gate lies
+between it and the port.
+
+==========================================  =========  =======  ======
+1.1, standard cells (mW)                    full load  K = 4    idle
+==========================================  =========  =======  ======
+clock network above the gates               5.27       5.27     5.27
+clock gates                                 0.54       0.34     0.15
+clock network below the gates               17.37      6.50     0.02
+register clock pins                         13.99      6.09     1.12
+register internal and output switching      7.03       2.70     0.22
+combinational logic                         15.31      6.04     0.19
+fill and decap (leakage)                    0.06       0.06     0.06
+total                                       59.57      26.99    7.03
+==========================================  =========  =======  ======
+
+The clock network takes 23.2 mW of the 59.6, and the part below the gates is
+the largest single group. By kind, the tree's 1,377 buffers take 19.9 mW
+and its 105 delay buffers 2.1 mW, while the 3,911 buffers that placement
+added take 3.3 mW and the 581 hold cells 0.3 mW. The differential unit
+alone draws 7.1 mW in the tree below its gates. Idle is mostly the network
+above the gates (5.3 of 7.0 mW), which runs whatever the load.
+
+Two causes stand out in the tree. First, every buffer of it is
+``sg13g2_buf_16``. The tree builder uses the root buffer for every branch of
+the H-tree that it builds below each gate, so 1,106 buffers that each drive
+at most eight pins over a few hundred um draw 14.4 uW apiece at full load.
+Second, the gates do not sit with their registers. In a fresh placement of
+1.2's netlist the placer put clock gates up to 600 um from the middle of
+their registers, and one gate's registers spread over up to 1,300 um (a
+pipeline stage across the eight multipliers, or a lane's word registers
+along its SRAM). Such a gate gets a deep tree, and the builder delays every
+other branch to match it: with 1.0's tree settings on that placement the
+port registers were clocked at 3.34 ns at the slow corner, against 2.59 ns
+in 1.1, and 154 delay buffers were needed.
+
+Changes
+~~~~~~~
+
+Each change below was judged on 1.2's placement after the clock tree, with
+parasitics estimated from placement and the activity of 1.1's bench
+windows (``checks/stage_power.py``), against 1.1's own database at the same
+stage (56.8 mW). The figures are estimates at that stage, and the routed
+ones are in the run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - no.
+     - change
+     - cause
+     - expected effect
+   * - P1
+     - tree branches and roots ``sg13g2_buf_8``, leaves ``sg13g2_buf_4``
+       (``flow/power/clock_tree.tcl``)
+     - oversized branch buffers
+     - clock network from 22.2 to 12 mW at full load
+   * - P2
+     - a gate whose registers span over 400 um gets a copy for each
+       400 um, with the same enable, and every gate moves to the mean
+       place of its registers (``flow/power/clock_gates.tcl``)
+     - deep trees below far or wide gates, and the delay buffers that
+       balance them
+     - port registers back at 1.1's clock arrival within 40 ps
+   * - P3
+     - global placement starts from 1.0's cell positions
+       (``flow/power/seed_placement.tcl``)
+     - a fresh placement of the same logic missed the CORDIC's first
+       stage by 0.9 ns at the tree
+     - setup at the tree from -0.93 to -0.19 ns
+
+On 1.2's placement, 1.0's tree settings gave 60.4 mW at the tree stage, P1
+gave 50.4 mW, and P1 with P2 49.5 mW, with the port registers at 2.57 ns
+(slow) and 1.22 ns (fast) against 1.1's 2.59 and 1.27 ns. With P3 as well the
+estimate is 50.2 mW, K = 4 at 44.3% and idle at 8.9% of full load, and
+the port registers sit at 2.63 and 1.25 ns. P2 adds 58 gates, which draw
+about 0.1 mW at full load. The clock slew limit of 150 ps at typical
+allows a ``sg13g2_buf_4`` leaf its eight registers within the 60 um cluster
+diameter, and the tree's slew is checked by the sign-off command's clocks
+check.
+
+Some candidates were judged and left out. The register clock pins (14.0
+mW) are set by the 4,322 flops and the gating of the RTL, which 1.2 keeps.
+Synthesis is 1.1's, because the synthesized logic (11.3 mW) is not where
+the power goes, and equal settings let both releases be proved against one
+netlist. The placement buffers (3.3 mW) carry the timing across the macro
+rows and the hold cells draw 0.3 mW, so neither is worth a closure risk.
+Sizing down cells on paths with slack after closure is kept in reserve, for
+the case that the routed figure misses the aim.
+
+Boundary timing
+~~~~~~~~~~~~~~~
+
+The chip times the block from its models, which carry the clock insertion
+delay to the port registers. The tree of 1.2 is therefore held to 1.1's:
+the port registers' clock arrival is compared at each stage
+(``port_register_arrival_*`` in the stage figures), and ``make
+check-models-power`` compares 1.2's slow and fast models with 1.1's at every
+pin and fails where 1.2 is worse by more than 0.020 ns. The supply pins of
+the LEF are compared with 1.1's too, because the sign-off command's frozen
+pins leave supply pins out.
+
+Goals
+~~~~~
+
+The sign-off configuration (``signoff/pahrump_demod_power.toml``) holds
+1.2's outline, ports, pins and pin order to 1.1's final database and proves
+the final netlist against 1.1's synthesized netlist and the RTL. Its goals
+follow the plan. The workload power of the sign-off command includes the
+SRAMs, whose power does not move, so the goal is on the rest:
+
+================================  ==========  ==================================
+figure                            1.1         1.2 goal
+================================  ==========  ==================================
+power_mw - macro_power_mw         46.215 mW   at most 41.593 mW (0.9 times 1.1)
+clock_power_mw                    18.745 mW   at most 13.1 mW (0.7 times 1.1)
+================================  ==========  ==================================
+
+The full-load figure of ``make check-power`` is held to 53.6 mW by the
+project, and a miss stands as an own pending row with its figure.

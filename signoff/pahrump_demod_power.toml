@@ -29,6 +29,12 @@ figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 41.593
 
+# The clock network, where the plan takes the power from, at most 0.7 times
+# 1.1's 18.745 mW (run 08)
+[[goal]]
+figure = "clock_power_mw"
+max = 13.1
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
