@@ -415,3 +415,64 @@ equals 1.0's wire, extensions included, every non-special net outside the
 list is held and every listed net is copied, the copy check catches a
 wrong layer or via, the rounds end after four and every failure stops the
 stage, and nothing depends on file dates.
+
+Release 1.2 power recovery
+--------------------------
+
+The plan of release 1.2 (specification, Release 1.2 power recovery) was
+checked against the requirements before any layout work. PR-1 to PR-5 are
+faults that the plan's first statement had, each with its fix in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR-1
+     - The floorplan script sizes the die from the synthesized area, and
+       1.1's core width holds only within about 690 um2 of cell area. One
+       more site column gives 2,880,186 um2 of die against the locked
+       2,879,540, and any other outline breaks the chip's floorplan.
+     - high
+     - 1.2 takes 1.1's die and core by their numbers
+       (``flow/power/floorplan.tcl``) and keeps the macro, pin and grid
+       scripts.
+     - frozen ``outline``, ``pins`` and ``pin_order`` against 1.1's final
+       database, and the floorplan check in CI
+   * - PR-2
+     - A new clock tree moves every boundary arc of the hand-off models:
+       each ``adc_`` setup and hold arc and each ``m_axis_`` clock to
+       output follows the insertion delay to the port registers.
+     - high
+     - The tree is planned to hold 1.1's insertion delay (P2), and the
+       port registers' arrival is compared at every stage.
+     - ``make check-models-power``, seen to fail on a later arc
+       (fault ``model_arc_later``)
+   * - PR-3
+     - A new placement restitches the scan chains and changes the pins'
+       antenna areas and the decap capacitance, so 1.1's test patterns,
+       antenna check and decap figure do not hold for 1.2.
+     - medium
+     - The integration notes list what the chip must redo for 1.2.
+     - integration notes, Release 1.2
+   * - PR-4
+     - The sign-off command's workload power includes the SRAMs (6.0 of
+       1.1's 52.2 mW), which the plan does not move, so a goal on the
+       whole figure asks 23% of the cells, and a missed goal gives OPEN.
+     - medium
+     - The goal is on ``power_mw - macro_power_mw``, at 0.9 times 1.1's
+       value from 1.1's report.
+     - the goals check of run 09
+   * - PR-5
+     - ``equiv`` compares the final netlist with ``files.synth``, not with
+       the RTL, so a wrong synthesized netlist would pass it.
+     - medium
+     - ``files.synth`` is 1.1's synthesized netlist, the same as 1.2's
+       (equal settings), and ``rtl`` compares the final netlist with the
+       RTL, with every point that it leaves undecided listed in the run
+       record.
+     - ``equiv`` and ``rtl`` in run 09
