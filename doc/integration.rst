@@ -44,7 +44,7 @@ without the SDC's driving cells, so the chip's own drivers apply. Each
 input pin's ANTENNAGATEAREA is the gate area of the cells that it drives
 inside the block, and each output's ANTENNADIFFAREA that of its driver, so
 the chip's antenna check and repair see the gates across the edge. The LEF
-gives no partial metal areas. The README states whether
+of releases 1.0 and 1.1 gives no partial metal areas, and 1.2's does. The README states whether
 the run that made the views passed sign-off, and gives the power figures
 for idle, K = 4 and full load from the routed netlist.
 
@@ -60,9 +60,10 @@ Liberty view                   mode    corner
                                        (SRAMs), wires 12% below nominal
 =============================  ======  ========================================
 
-Both models are written with the functional constraints. No typical-corner
-model and no scan-shift model are delivered. Shift timing at the chip level
-uses the netlist, the SPEF and the ``shift`` SDC.
+Both models are written with the functional constraints. Releases 1.0 and
+1.1 deliver no typical-corner model and no scan-shift model, and their
+shift timing at the chip level uses the netlist, the SPEF and the ``shift``
+SDC. Release 1.2 adds both (see Release 1.2 below).
 
 Power
 -----
@@ -356,4 +357,55 @@ scan_in    scan_out          release 1.0       release 1.1
 367        156          1    no                no
 368        155          7    no                yes
 =========  ===========  ===  ================  ================
+
+Release 1.2
+-----------
+
+Release 1.2 is a power-recovery implementation of 1.1, with the same RTL
+and function. It keeps 1.1's die, ports, pins, pin order and TopMetal1
+supply straps, so the chip's floorplan, its routing to the block's pins and
+its TopMetal2 feed points stay as they are. Everything inside the core is
+placed, clocked and routed again, so the chip must take these views of 1.2
+afresh:
+
+- the timing models, netlist and SPEF, at both corners, and the power
+  figures;
+- the scan chains, whose order and lengths follow 1.2's placement, so test
+  patterns must come from 1.2's netlist;
+- the pins' antenna areas, since the nets that cross the block's edge are
+  routed again, so the chip's antenna check across the edge must run again;
+- the decap capacitance, since 1.2's decaps fill a different layout.
+
+1.2 delivers three timing models more than 1.1, each written in an
+OpenROAD session with only its own corner loaded and without the SDC's
+driving cells:
+
+================================  =====  ==========================================
+Liberty view                      mode   corner
+================================  =====  ==========================================
+``pahrump_demod_typ.lib``         func   typical: 1.20 V, 25 C, nominal wires
+``pahrump_demod_shift_slow.lib``  shift  slow, wires as ``pahrump_demod_slow.spef``
+``pahrump_demod_shift_fast.lib``  shift  fast, wires as ``pahrump_demod_fast.spef``
+================================  =====  ==========================================
+
+The typical model comes with ``pahrump_demod_typ.spef``. The shift models
+use the ``shift`` constraints, with both clocks at 25 MHz and
+``scan_mode`` and ``scan_en`` held high.
+
+The LEF of 1.2 also gives each signal pin's partial antenna areas by layer.
+From the pin's own layer upwards, each metal figure is the block's metal on
+that layer joined to the pin through that layer and the ones below, and
+each cut figure is the area of the cuts above it that land on that metal.
+The installed OpenROAD writes no antenna data into an abstract, so
+``flow/partial_antenna.tcl`` computes them from the routed wires. The LEF
+gives no cumulative ratios from inside the block and no side areas.
+
+The clock tree of 1.2 is built to hold 1.1's insertion delay to the port
+registers, so that the boundary arcs stay where the chip timed them. ``make
+check-models-power`` compares 1.2's slow and fast models with 1.1's at every
+pin and arc, and fails where 1.2 is worse by more than 0.020 ns: a larger
+setup or hold constraint, a later clock to output at the slow corner, or an
+earlier one at the fast corner. It also fails on a pin or arc that only one
+release has, and on any change to the VDD and VSS rectangles of the LEF.
+Insertion delays are listed but not judged on their own.
 
