@@ -239,18 +239,23 @@ timing-place: place
 # its views, the sign-off command and the project's own checks. Every step
 # runs, so that one miss does not hide the next. SIGNOFF_FLAGS=--record
 # writes the run's figures into runs/signoff.csv.
-# 1.2's flow shares no stage with 1.0's, so it runs in the background from
-# the start, at POWER_THREADS beside 1.0's NUM_CORES, and its log is shown
-# only when it fails.
+# 1.2's placement starts from 1.0's global placement, so 1.0 is built
+# through that stage first. 1.2's flow then runs in the background at
+# POWER_THREADS beside 1.0's NUM_CORES, and its log is shown only when it
+# fails. The sign-off command runs at SIGNOFF_JOBS while 1.2's flow may
+# still be running, so that the two stay within the machine's 15 cores.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
 DITHER_CHECKS = CHECK_RESULTS=$(DITHER_RESULTS) VIEWS=$(DITHER_VIEWS) CHECK_BENCH=$(DITHER_WORK)/tb/pahrump_demod_tb.sv
 .PHONY: signoff signoff-dither
 signoff:
 	status=0; \
+	$(MAKE) gp || status=1; \
 	mkdir -p $(dir $(POWER_FLOW_LOG)); \
 	$(MAKE) power > $(POWER_FLOW_LOG) 2>&1 & power_flow=$$!; \
 	$(MAKE) views || status=1; \
-	signoff run signoff/pahrump_demod.toml --out build/signoff/pahrump_demod $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pahrump_demod.toml -j $(SIGNOFF_JOBS) --out build/signoff/pahrump_demod $(SIGNOFF_FLAGS) \
+	  || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) cell-census || status=1; \
@@ -265,8 +270,8 @@ signoff-dither:
 	status=0; \
 	$(MAKE) synth-dither || status=1; \
 	$(MAKE) views-dither || status=1; \
-	signoff run signoff/pahrump_demod_dither.toml --out build/signoff/pahrump_demod_dither $(SIGNOFF_FLAGS) \
-	  || status=1; \
+	signoff run signoff/pahrump_demod_dither.toml -j $(SIGNOFF_JOBS) --out build/signoff/pahrump_demod_dither \
+	  $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks $(DITHER_CHECKS) || status=1; \
 	$(MAKE) check-floorplan-dither || status=1; \
 	exit $$status

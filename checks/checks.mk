@@ -22,8 +22,9 @@ checks:
 	done; \
 	exit $$status
 
+CHECK_POWER_ARGS ?=
 check-power:
-	python3 checks/power_ratios.py --db $(CHECK_DB) --spef $(CHECK_SPEF) --bench $(CHECK_BENCH)
+	python3 checks/power_ratios.py --db $(CHECK_DB) --spef $(CHECK_SPEF) --bench $(CHECK_BENCH) $(CHECK_POWER_ARGS)
 
 check-reset:
 	python3 checks/reset_x.py --netlist $(CHECK_NETLIST)

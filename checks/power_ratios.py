@@ -179,6 +179,8 @@ def main():
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/power")
     parser.add_argument("--open-gates", action="store_true",
                         help="simulate with every clock gate held open; the check must then fail")
+    parser.add_argument("--full-load-max", type=float, metavar="MW",
+                        help="fail where the full-load standard-cell power is above this")
     parser.add_argument("--breakdown", type=Path, metavar="FILE",
                         help="also write the power of each run by group, unit and cell kind there")
     parser.add_argument("--write", type=Path, metavar="NETLIST",
@@ -261,6 +263,11 @@ def main():
             print(f"power by group, unit and cell kind in {args.breakdown}")
         except CheckError as error:
             failures.append(str(error))
+    if args.full_load_max is not None:
+        verdict = "ok" if cells["workload"] <= args.full_load_max else "FAIL"
+        print(f"full load: {cells['workload']:.3f} mW (at most {args.full_load_max:.1f} mW) {verdict}")
+        if cells["workload"] > args.full_load_max:
+            failures.append(f"full-load power {cells['workload']:.3f} mW is over {args.full_load_max:.1f} mW")
     if cells["workload"] <= 0.0:
         failures.append("full-load power is zero")
     else:

@@ -243,3 +243,11 @@ build = "sed -i '/ANTENNAPARTIAL/d' build/views_power/pahrump_demod.lef"
 command = "/opt/eda/bin/python3 checks/views.py build/views_power --models typ shift_slow shift_fast --partial-antenna"
 says = "has no partial antenna area in the LEF"
 needs = ["build/views_power/pahrump_demod.lef", "build/views_power/pahrump_demod.gds", "build/views_power/pahrump_demod.v", "build/views_power/pahrump_demod_slow.lib", "build/views_power/pahrump_demod_fast.lib", "build/views_power/pahrump_demod_typ.lib", "build/views_power/pahrump_demod_shift_slow.lib", "build/views_power/pahrump_demod_shift_fast.lib", "build/views_power/pahrump_demod_slow.spef", "build/views_power/pahrump_demod_fast.spef", "build/views_power/pahrump_demod_typ.spef", "build/views_power/pahrump_demod.func.sdc", "build/views_power/pahrump_demod.shift.sdc"]
+
+# The project's full-load aim, planted at a tenth
+[[fault]]
+name = "power_over_aim"
+patch = "tests/faults/power_aim.patch"
+command = "make check-power-power"
+says = "mW is over 5.4 mW"
+needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/power_eco/6_final.odb", "build/flow/results/ihp-sg13g2/pahrump_demod/power_eco/6_final.spef", "build/eco/dither_reset/tb/pahrump_demod_tb.sv"]

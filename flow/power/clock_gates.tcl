@@ -7,7 +7,10 @@
 # and every other branch is delayed to match it. A gate whose registers span
 # more than clone_span is copied, each copy with the same enable, test enable
 # and clock and with its own share of the registers along the longer side,
-# and every gate then moves to the mean place of its registers.
+# and every gate then moves to the mean place of its registers. A gate of
+# SRAM read-data registers is not copied, because flow/post_cts.tcl clocks
+# each SRAM from its read-data gate's input, which must then serve all of
+# the macro's read-data registers.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,6 +22,34 @@ set clone_span [expr {400 * $dbu}]
 proc pin_center {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A register whose D pin an SRAM output drives, directly or through buffers
+proc reads_sram {iterm} {
+  set inst [$iterm getInst]
+  set d_pin [$inst findITerm D]
+  if {$d_pin eq "NULL" || [$d_pin getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$d_pin getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock]} {
+      return 1
+    }
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
 }
 
 proc clock_loads {net} {
@@ -45,6 +76,11 @@ foreach gate $gates {
   set loads [clock_loads $net]
   set points [lmap iterm $loads {pin_center $iterm}]
   if {[llength $points] < 16} continue
+  set sram_reads 0
+  foreach iterm $loads {
+    incr sram_reads [reads_sram $iterm]
+  }
+  if {$sram_reads} continue
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   set span_x [expr {[::tcl::mathfunc::max {*}$xs] - [::tcl::mathfunc::min {*}$xs]}]

@@ -21,7 +21,6 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/power/floorplan.tcl
 # global placement is the seed, so 1.2's placement needs 1.0's flow through
 # global placement, not 1.1's database.
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/power/seed_placement.tcl
-export GLOBAL_PLACEMENT_ARGS = -skip_initial_place
 export PLACEMENT_SEED_NETLIST = $(PROJECT_DIR)/build/flow/results/ihp-sg13g2/pahrump_demod/base/3_2_place_iop.odb
 export PLACEMENT_SEED = $(PROJECT_DIR)/build/flow/results/ihp-sg13g2/pahrump_demod/base/3_3_place_gp.odb
 

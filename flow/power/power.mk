@@ -109,8 +109,12 @@ check-floorplan-power-gp: power-gp
 # Sign-off of 1.2
 # Every step runs, so that one miss does not hide the next. The timing
 # models and supply pins of 1.2 are compared with 1.1's.
-POWER_CHECKS = CHECK_RESULTS=$(POWER_ECO_RESULTS) VIEWS=$(POWER_VIEWS) CHECK_BENCH=$(DITHER_WORK)/tb/pahrump_demod_tb.sv
-.PHONY: signoff-power check-floorplan-power check-models-power power-breakdown-power
+# The project's aim for 1.2: full-load standard-cell power at least 10% below
+# 1.1's 59.6 mW (run 08), by check-power
+POWER_AIM_MW = 53.6
+POWER_CHECKS = CHECK_RESULTS=$(POWER_ECO_RESULTS) VIEWS=$(POWER_VIEWS) CHECK_BENCH=$(DITHER_WORK)/tb/pahrump_demod_tb.sv \
+  CHECK_POWER_ARGS="--full-load-max $(POWER_AIM_MW)"
+.PHONY: signoff-power check-floorplan-power check-models-power power-breakdown-power check-power-power
 signoff-power:
 	status=0; \
 	$(MAKE) power || status=1; \
@@ -136,3 +140,7 @@ check-models-power: views-power views-dither
 # Power of 1.2 by group, unit and cell kind, beside 1.1's tables
 power-breakdown-power: power-eco
 	$(MAKE) power-breakdown $(POWER_CHECKS) POWER_TABLES=build/checks/power_tables_1_2.txt
+
+# Power ratios and the aim on 1.2's final database, as built
+check-power-power:
+	$(MAKE) check-power $(POWER_CHECKS)
