@@ -11,10 +11,19 @@ DESIGN = "pahrump_demod"
 CORNERS = ("slow", "fast")
 SUPPLY_PINS = ("VDD", "VSS")
 
-# Insertion delays move with every new clock tree. They are listed, and the
-# chip balances its tree to the new figures, but they do not fail the check.
+# The chip balances its tree to the insertion delays, so they count in both
+# directions.
 INSERTION = {"min_clock_tree_path", "max_clock_tree_path"}
 DELAY = {"rising_edge", "falling_edge", "combinational"}
+
+# Output arcs are compared up to ten times the specification's port load of
+# 10 fF. The models' tables reach 2.4 pF, where only the size of the output
+# buffer shows and no chip wire comes near.
+LOAD_MAX_PF = 0.1
+
+# An input pin may load the chip's driver this much more than in the
+# reference, half the specification's port load
+CAPACITANCE_TOLERANCE_PF = 0.005
 
 
 class Unreadable(Exception):
@@ -61,6 +70,9 @@ def read_model(path):
         pin_body = group_body(body, pin.end() - 1)
         direction = re.search(r"direction\s*:\s*(\w+)", pin_body)
         pins[name] = direction.group(1) if direction else None
+        capacitance = re.search(r"(?<!_)\bcapacitance\s*:\s*([-\d.eE+]+)", pin_body)
+        if capacitance:
+            tables[(name, "", "pin", "capacitance")] = ([], [float(capacitance.group(1))])
         for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", pin_body):
             arc = group_body(pin_body, timing.end() - 1)
             related = re.search(r'related_pin\s*:\s*"?(\w+)"?', arc)
@@ -98,13 +110,24 @@ def at(table, load):
 
 
 def worsening(corner, kind, reference, candidate):
-    """How much worse the candidate is, in ns, at its worst point, and that point's figures."""
-    index = reference[0] or [None]
+    """How much worse the candidate is at its worst point, and that point's figures.
+
+    Delays and constraints are in ns and capacitance in pF. A delay table is
+    read at its loads up to LOAD_MAX_PF and at LOAD_MAX_PF itself.
+    """
+    if reference[0]:
+        loads = [load for load in reference[0] if load <= LOAD_MAX_PF]
+        if reference[0][-1] > LOAD_MAX_PF:
+            loads.append(LOAD_MAX_PF)
+    else:
+        loads = [None]
     points = []
-    for number, load in enumerate(index):
-        old = reference[1][number]
+    for load in loads:
+        old = at(reference, load) if load is not None else reference[1][0]
         new = at(candidate, load) if load is not None else candidate[1][0]
-        if kind in DELAY and corner == "fast":
+        if kind in INSERTION:
+            points.append((abs(new - old), old, new, load))
+        elif kind in DELAY and corner == "fast":
             points.append((old - new, old, new, load))
         else:
             points.append((new - old, old, new, load))
@@ -145,10 +168,16 @@ def compare_models(reference, candidate, tolerance, failures, rows):
             change, old, new, load = worsening(corner, kind, old_tables[key], new_tables[key])
             checked += 1
             rows.append((corner, key, change, old, new, load))
-            if kind in INSERTION or change <= tolerance:
+            if kind == "pin":
+                if change > CAPACITANCE_TOLERANCE_PF:
+                    failures.append(f"{corner}: {key[0]} loads its driver {change * 1000:.1f} fF more: "
+                                    f"{old * 1000:.1f} fF in the reference, {new * 1000:.1f} fF in the candidate")
+                continue
+            if change <= tolerance:
                 continue
             where = f" at {load:g} pF" if load is not None else ""
-            failures.append(f"{corner}: {describe(key)} is {change:.3f} ns worse{where}: "
+            verb = "moved by" if kind in INSERTION else "worse by"
+            failures.append(f"{corner}: {describe(key)} {verb} {change:.3f} ns{where}: "
                             f"{old:.3f} ns in the reference, {new:.3f} ns in the candidate")
     return checked
 
@@ -255,15 +284,15 @@ def main():
     shapes = compare_supply_pins(reference, candidate, failures)
 
     # Largest changes, worse first, and every insertion delay
-    timing = sorted((row for row in rows if row[1][2] not in INSERTION), key=lambda row: -row[2])[:args.rows]
+    timing = sorted((row for row in rows if row[1][2] not in INSERTION | {"pin"}), key=lambda row: -row[2])[:args.rows]
     insertion = sorted((row for row in rows if row[1][2] in INSERTION), key=lambda row: -abs(row[2]))
     if timing:
         print(f"{'corner':6}  {'pin':22} {'arc':34} {'reference':>9} {'candidate':>9} {'worse by':>8}")
         for corner, (pin, related, kind, table), change, old, new, load in timing + insertion:
             arc = f"{kind} {table}" + (f" @{load:g}" if load is not None else "")
             print(f"{corner:6}  {pin:22} {arc:34} {old:9.3f} {new:9.3f} {change:8.3f}")
-        print("(ns; worse by is the candidate's change in the direction that costs the chip, "
-              "insertion delays are listed and not judged)")
+        print(f"(ns; worse by is the candidate's change in the direction that costs the chip, for an "
+              f"insertion delay its change either way; output arcs up to {LOAD_MAX_PF:g} pF)")
 
     if failures:
         for message in failures[:40]:

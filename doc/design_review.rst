@@ -476,3 +476,108 @@ faults that the plan's first statement had, each with its fix in the plan.
        RTL, with every point that it leaves undecided listed in the run
        record.
      - ``equiv`` and ``rtl`` in run 09
+
+A reviewer with no part in the plan then read the requirements, the plan and
+the scripts, and worked cases through them on the trial databases of the
+plan. PR-6 to PR-14 are the faults found, each fixed in the plan and the
+scripts before the flow's first full run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR-6
+     - The flow calls global placement with ``-force_center_initial_place``,
+       so the seed was discarded: the placer's own count read "Odb
+       location = 0, Core center = 37760", and the registers ended a
+       median 172 um from 1.0's places, farther than a fresh placement's
+       96 um. The gain at the tree came from skipping the initial
+       placement alone, and left port buffers up to 850 um from their pins.
+     - high
+     - ``seed_placement.tcl`` wraps the call, drops the option, seeds the
+       cells once the ports are buffered (port buffers at their pins) and
+       stops the stage when the registers end a median 75 um or more from
+       the seed. The count now reads "Odb location = 37760", and the median
+       is 51 um.
+     - FLW-0967 and FLW-0968 in every run of ``make power-gp``
+   * - PR-7
+     - In a clean build the background ``make power`` of ``make signoff``
+       needs 1.0's global placement, and started a second one in the same
+       folder while the foreground built it.
+     - high
+     - ``make signoff`` builds 1.0 through global placement before it
+       starts 1.2's flow.
+     - the release run
+   * - PR-8
+     - The sign-off command takes all 15 cores by default while 1.2's flow
+       runs on 6 beside it.
+     - medium
+     - 1.0's and 1.1's sign-off runs get ``-j 8`` (``SIGNOFF_JOBS``).
+     - the release run
+   * - PR-9
+     - The plan steered by the mean clock arrival at the port registers,
+       while the model comparison fails any one arc that is 0.020 ns worse.
+       Models of 1.1 and 1.2 written at the tree stage differ by up to
+       1.02 ns (``ring_shift`` setup) and in 370 arcs.
+     - high
+     - The comparison stays at 0.020 ns, and the plan takes its figures
+       from models of the final databases. Arcs that it misses stand in
+       the pending list with their figures.
+     - ``make check-models-power`` in the release run
+   * - PR-10
+     - The comparison left out the input pins' capacitance (``ring_capture``
+       0.014 to 0.150 pF at the tree stage), the insertion delays, which it
+       listed only, and read output arcs out to 2.4 pF.
+     - medium
+     - Input capacitance may grow by at most 5 fF, insertion delays may
+       move by at most 0.020 ns either way, and output arcs are read up to
+       0.1 pF, ten times the specification's port load. The shift models
+       have no counterpart in 1.1 and are checked only against 1.2's own
+       functional models (``checks/views.py``). Outputs that get earlier at
+       the slow corner are not judged, because hold is judged at the fast
+       corner.
+     - ``model_arc_later``, and the comparison of 1.0 with 1.1, which
+       passes
+   * - PR-11
+     - The stage estimate reused 1.1's activity by instance name, but
+       synthesis renumbered the differential unit's gates: of 14,839 gates
+       with a shared name, 14,770 are other cells. The estimate read 1.7 mW
+       high for 1.2.
+     - medium
+     - Each stage database is now simulated with its own netlist
+       (``checks/power_ratios.py --placement``), for 1.1 as for 1.2.
+     - the stage figures in the specification
+   * - PR-12
+     - A copied gate of SRAM read-data registers left the macro's clock
+       beside one copy only, and the read path at the tree stage lost up to
+       0.71 ns (lane 1's word SRAM, 0.839 ns against 1.49 in 1.1).
+     - medium
+     - Gates of SRAM read-data registers are not copied.
+     - setup at the tree stage; the release run's slack
+   * - PR-13
+     - Nothing held ``make check-power``'s full-load figure to the 53.6 mW
+       aim, so a miss would have passed.
+     - low
+     - ``--full-load-max`` with the aim in ``flow/power/power.mk``.
+     - fault ``power_over_aim``
+   * - PR-14
+     - The plan said that the leaves are ``sg13g2_buf_4``, but the builder
+       placed 1,083 ``sg13g2_buf_8`` below the gates and ``sg13g2_buf_4``
+       only in the ungated tree, and it said that every buffer of 1.1's tree
+       was ``sg13g2_buf_16``.
+     - low
+     - The text says what the builder does.
+     - the power breakdown of the release run
+
+Checked without a fault: 1.2's die, core, rows, 155 pins, macro places and
+62 TopMetal1 straps equal 1.1's; its synthesized netlist equals 1.1's apart
+from source paths; the goals' arithmetic; the copies' enable, test enable
+and clock connections, their enable timing at the tree stage (worst
+0.414 ns setup, 0.225 ns hold) and the gated-flop count; legalization
+after the gate moves; the decap step with patches on 1.0's database; and
+CI, which 1.2 lengthens by about 6 minutes.

@@ -1028,10 +1028,11 @@ added take 3.3 mW and the 581 hold cells 0.3 mW. The differential unit
 alone draws 7.1 mW in the tree below its gates. Idle is mostly the network
 above the gates (5.3 of 7.0 mW), which runs whatever the load.
 
-Two causes stand out in the tree. First, every buffer of it is
-``sg13g2_buf_16``. The tree builder uses the root buffer for every branch of
-the H-tree that it builds below each gate, so 1,106 buffers that each drive
-at most eight pins over a few hundred um draw 14.4 uW apiece at full load.
+Two causes stand out in the tree. First, every buffer that the tree
+builder placed is ``sg13g2_buf_16`` (1,194 tree and 105 delay buffers). It
+uses the root buffer for every branch and leaf of the H-tree that it builds
+below each gate, so 1,106 buffers that each drive at most eight pins over a
+few hundred um draw 14.4 uW apiece at full load.
 Second, the gates do not sit with their registers. In a fresh placement of
 1.2's netlist the placer put clock gates up to 600 um from the middle of
 their registers, and one gate's registers spread over up to 1,300 um (a
@@ -1059,7 +1060,7 @@ ones are in the run record.
      - cause
      - expected effect
    * - P1
-     - tree branches and roots ``sg13g2_buf_8``, leaves ``sg13g2_buf_4``
+     - the tree builder's root, branch and leaf buffers ``sg13g2_buf_8``
        (``flow/power/clock_tree.tcl``)
      - oversized branch buffers
      - clock network from 22.2 to 12 mW at full load

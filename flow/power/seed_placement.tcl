@@ -137,8 +137,27 @@ proc place_from_seed {} {
 # seed. The call is wrapped so that it seeds the cells, once the ports are
 # buffered, and runs from the seed without that option and without the
 # initial placement.
+#
+# A fresh placement leaves the registers a median 96 um from 1.0's places, and
+# one from the seed 51 um. The stage stops above 75 um, because the seed was
+# then lost.
 rename global_placement global_placement_of_flow
 proc global_placement {args} {
   place_from_seed
   global_placement_of_flow {*}[lsearch -all -inline -not -exact $args -force_center_initial_place] -skip_initial_place
+
+  set block [ord::get_db_block]
+  set distances {}
+  dict for {name location} $::seed_places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match {sg13g2_sdf*} [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lassign $location seed_x seed_y
+    lappend distances [expr {double(abs($x - $seed_x) + abs($y - $seed_y)) / [$block getDbUnitsPerMicron]}]
+  }
+  set median [lindex [lsort -real $distances] [expr {[llength $distances] / 2}]]
+  utl::info FLW 967 [format "Placement seed: %d registers a median %.1f um from 1.0's places" [llength $distances] $median]
+  if {$median > 75.0} {
+    utl::error FLW 968 [format "Placement seed lost: the registers lie a median %.1f um from 1.0's places" $median]
+  }
 }
