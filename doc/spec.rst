@@ -1045,11 +1045,16 @@ in 1.1, and 154 delay buffers were needed.
 Changes
 ~~~~~~~
 
-Each change below was judged on 1.2's placement after the clock tree, with
-parasitics estimated from placement and the activity of 1.1's bench
-windows (``checks/stage_power.py``), against 1.1's own database at the same
-stage (56.8 mW). The figures are estimates at that stage, and the routed
-ones are in the run record.
+Each change below was judged after the clock tree, with parasitics
+estimated from placement, against 1.1's own database at the same stage.
+The final comparison simulates each database's own netlist over the bench
+windows (``checks/power_ratios.py --placement``), because synthesis
+renumbered the differential unit's gates and another netlist's activity
+does not fit them (PR-11). While the settings were tried, the estimate
+reused 1.1's activity by instance name (``checks/stage_power.py``), which
+reads the clock network right and the differential unit's logic about
+1.7 mW high. The figures are estimates at that stage, and the routed ones
+are in the run record.
 
 .. list-table::
    :header-rows: 1
@@ -1076,16 +1081,26 @@ ones are in the run record.
        (``flow/power/seed_placement.tcl``)
      - a fresh placement of the same logic missed the CORDIC's first
        stage by 0.9 ns at the tree
-     - setup at the tree from -0.93 to -0.19 ns
+     - setup at the tree from -0.93 to -0.11 ns
 
-On 1.2's placement, 1.0's tree settings gave 60.4 mW at the tree stage, P1
-gave 50.4 mW, and P1 with P2 49.5 mW, with the port registers at 2.57 ns
-(slow) and 1.22 ns (fast) against 1.1's 2.59 and 1.27 ns. With P3 as well the
-estimate is 50.2 mW, K = 4 at 44.3% and idle at 8.9% of full load, and
-the port registers sit at 2.63 and 1.25 ns. P2 adds 58 gates, which draw
-about 0.1 mW at full load. The clock slew limit of 150 ps at typical
-allows a ``sg13g2_buf_4`` leaf its eight registers within the 60 um cluster
-diameter, and the tree's slew is checked by the sign-off command's clocks
+With the reused activity, 1.0's tree settings on a fresh 1.2 placement gave
+60.4 mW at the tree stage, P1 50.4 mW, and P1 with P2 49.5 mW, with the port
+registers at 2.57 ns (slow) and 1.22 ns (fast) against 1.1's 2.59 and
+1.27 ns. With all three changes, and each netlist simulated on its own:
+
+===========================  ===========  ===========
+at the tree stage            1.1          1.2
+===========================  ===========  ===========
+full load, standard cells    56.8 mW      48.2 mW
+clock network                20.4 mW      11.8 mW
+K = 4 / full load            45.0%        43.9%
+idle / full load             11.0%        8.8%
+setup, slow corner           -0.012 ns    -0.105 ns
+port registers, slow / fast  2.59 / 1.27  2.62 / 1.24
+===========================  ===========  ===========
+
+P2 adds 50 gates, which draw about 0.2 mW at full load. The clock slew
+limit of 150 ps at typical is checked by the sign-off command's clocks
 check.
 
 Some candidates were judged and left out. The register clock pins (14.0
