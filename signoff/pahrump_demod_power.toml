@@ -211,7 +211,7 @@ needs = ["build/flow/results/ihp-sg13g2/pahrump_demod/power_eco/6_final.odb"]
 name = "model_arc_later"
 build = "python3 checks/model_compare.py build/views_dither build/views_power --write-fault arc"
 command = "python3 checks/model_compare.py build/views_dither build/views_power"
-says = "m_axis_tvalid rising_edge cell_rise from core_clk is"
+says = "m_axis_tvalid rising_edge cell_rise from core_clk worse by"
 needs = ["build/views_dither/pahrump_demod.lef", "build/views_dither/pahrump_demod_slow.lib", "build/views_dither/pahrump_demod_fast.lib", "build/views_power/pahrump_demod.lef", "build/views_power/pahrump_demod_slow.lib", "build/views_power/pahrump_demod_fast.lib"]
 
 # A supply strap of 1.2's LEF away from 1.1's place
