@@ -253,6 +253,11 @@ foreach round [list $round] {
   } else {
     if {$round == 1 || $setup_slow < -0.15} {
       set moves unbuffer,sizeup,swap,buffer,clone
+      # The unbuffer move crashed the resizer on 1.2's first round (a
+      # segmentation fault in stitchTrees), so a flow can leave it out.
+      if {[info exists ::env(ECO_SETUP_MOVES)]} {
+        set moves $::env(ECO_SETUP_MOVES)
+      }
     } else {
       set moves sizeup,swap
     }

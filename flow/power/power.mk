@@ -59,7 +59,8 @@ power-finish: power-route
 	$(call stage_figures,6_final,power)
 
 # Timing and antenna rounds of flow/eco.tcl, as for 1.0, then decaps that
-# keep clear of the router's patches too
+# keep clear of the router's patches too. The rounds repair setup without
+# the unbuffer move, which crashed the resizer on 1.2's first round.
 power-eco: power-finish
 	@mkdir -p $(STAMPS) $(POWER_ECO_LOGS) $(FLOW_WORK)/power/runs
 	@digest=$$(cat $(STAMPS)/power_finish | sha256sum; sha256sum $(POWER_ECO_INPUTS) | sha256sum; echo $(ECO_ROUNDS)); \
@@ -68,7 +69,7 @@ power-eco: power-finish
 	else \
 	  rm -f $(STAMPS)/power_eco $(POWER_ECO_RESULTS)/6_final.gds $(POWER_ECO_RESULTS)/6_1_merged.gds; \
 	  for round in $(ECO_ROUNDS); do \
-	    ECO_ROUND=$$round FLOW_RESULTS=$(POWER_RESULTS) ECO_RESULTS=$(POWER_ECO_RESULTS) ECO_REPORTS=$(POWER_ECO_REPORTS) \
+	    ECO_ROUND=$$round ECO_SETUP_MOVES=sizeup,swap,buffer,clone FLOW_RESULTS=$(POWER_RESULTS) ECO_RESULTS=$(POWER_ECO_RESULTS) ECO_REPORTS=$(POWER_ECO_REPORTS) \
 	      FLOW_WORK=$(FLOW_WORK)/power openroad -no_init -threads $(POWER_THREADS) -exit flow/eco.tcl \
 	      > $(POWER_ECO_LOGS)/eco$$round.log 2>&1 || { tail -20 $(POWER_ECO_LOGS)/eco$$round.log; exit 1; }; \
 	  done; \
