@@ -60,16 +60,19 @@ power-finish: power-route
 
 # Timing and antenna rounds of flow/eco.tcl, as for 1.0, then decaps that
 # keep clear of the router's patches too. The rounds repair setup without
-# the unbuffer move, which crashed the resizer on 1.2's first round.
+# the unbuffer move, which crashed the resizer on 1.2's first round, and
+# without buffering, which then strung 15 sg13g2_buf_1 on one CORDIC carry
+# and took setup from -0.167 to -0.693 ns.
+POWER_ECO_MOVES = sizeup,swap,clone
 power-eco: power-finish
 	@mkdir -p $(STAMPS) $(POWER_ECO_LOGS) $(FLOW_WORK)/power/runs
-	@digest=$$(cat $(STAMPS)/power_finish | sha256sum; sha256sum $(POWER_ECO_INPUTS) | sha256sum; echo $(ECO_ROUNDS)); \
+	@digest=$$(cat $(STAMPS)/power_finish | sha256sum; sha256sum $(POWER_ECO_INPUTS) | sha256sum; echo $(ECO_ROUNDS) $(POWER_ECO_MOVES)); \
 	if [ "$$digest" == "$$(cat $(STAMPS)/power_eco 2>/dev/null)" ] && [ -f $(POWER_ECO_RESULTS)/6_final.gds ]; then \
 	  echo "power-eco: inputs unchanged, kept"; \
 	else \
 	  rm -f $(STAMPS)/power_eco $(POWER_ECO_RESULTS)/6_final.gds $(POWER_ECO_RESULTS)/6_1_merged.gds; \
 	  for round in $(ECO_ROUNDS); do \
-	    ECO_ROUND=$$round ECO_SETUP_MOVES=sizeup,swap,buffer,clone FLOW_RESULTS=$(POWER_RESULTS) ECO_RESULTS=$(POWER_ECO_RESULTS) ECO_REPORTS=$(POWER_ECO_REPORTS) \
+	    ECO_ROUND=$$round ECO_SETUP_MOVES=$(POWER_ECO_MOVES) FLOW_RESULTS=$(POWER_RESULTS) ECO_RESULTS=$(POWER_ECO_RESULTS) ECO_REPORTS=$(POWER_ECO_REPORTS) \
 	      FLOW_WORK=$(FLOW_WORK)/power openroad -no_init -threads $(POWER_THREADS) -exit flow/eco.tcl \
 	      > $(POWER_ECO_LOGS)/eco$$round.log 2>&1 || { tail -20 $(POWER_ECO_LOGS)/eco$$round.log; exit 1; }; \
 	  done; \
