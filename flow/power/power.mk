@@ -18,9 +18,12 @@ POWER_THREADS ?= 6
 # Log of the flow when make signoff runs it in the background
 POWER_FLOW_LOG = $(FLOW_WORK)/logs/power_flow.log
 
-POWER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(ORFS_FLOW)/Makefile \
+# With a variable given twice on make's command line the first one holds,
+# so each call names its variant once.
+POWER_ORFS_VARIANT = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(ORFS_FLOW)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/power/config.mk WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(ORFS_FLOW) \
-  NUM_CORES=$(POWER_THREADS) FLOW_VARIANT=power
+  NUM_CORES=$(POWER_THREADS)
+POWER_ORFS = $(POWER_ORFS_VARIANT) FLOW_VARIANT=power
 
 POWER_SYNTH_INPUTS = $(DITHER_PATCH) $(sort $(wildcard rtl/*.sv)) constraints/pahrump_demod.sdc flow/config.mk \
   flow/power/config.mk
@@ -81,7 +84,7 @@ power-eco: power-finish
 	    > $(POWER_ECO_LOGS)/decap.log 2>&1 || { tail -20 $(POWER_ECO_LOGS)/decap.log; exit 1; }; \
 	  DECAP_CHECK_DB=$(POWER_ECO_RESULTS)/6_final.odb openroad -no_init -exit eco/dither_reset/decap_check.tcl \
 	    > $(POWER_ECO_LOGS)/decap_check.log 2>&1 || { tail -20 $(POWER_ECO_LOGS)/decap_check.log; exit 1; }; \
-	  $(POWER_ORFS) FLOW_VARIANT=power_eco do-gds; \
+	  $(POWER_ORFS_VARIANT) FLOW_VARIANT=power_eco do-gds; \
 	  echo "$$digest" > $(STAMPS)/power_eco; \
 	fi
 	@cat $(FLOW_WORK)/power/runs/eco.txt
