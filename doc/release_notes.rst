@@ -1,6 +1,32 @@
 Pahrump-DEMOD release notes
 ===========================
 
+Release 1.2 (in development)
+----------------------------
+
+Release 1.2 is meant as a drop-in replacement for 1.1 that draws less
+power: the same RTL, testbench and function, placed, clocked and routed
+again inside 1.1's outline, with 1.1's pins, pin order and supply straps.
+It is not released and not signed off. Its plan is in the specification
+(Release 1.2 power recovery), and its flow (``make power``), sign-off
+configuration (``signoff/pahrump_demod_power.toml``), checks and views are
+in place. The release run that builds 1.0, 1.1 and 1.2 from an empty
+``build/`` at one commit (run 09) has not been made.
+
+The plan takes the power from the clock tree, which draws 23.2 of 1.1's
+59.6 mW at full load. The tree builder's buffers become ``sg13g2_buf_8``
+instead of ``sg13g2_buf_16``, clock gates move to the middle of their
+registers, and gates whose registers spread widely are copied. At the
+clock-tree stage 1.2 draws 48.2 mW against 1.1's 56.8 mW at the same
+stage, with its port registers clocked within 30 ps of 1.1's. The first
+full build of 1.2 (``runs/09_power_recovery.rst``) routed clean but missed
+setup on one CORDIC path, and its other figures are given there.
+
+What changes for the chip, once 1.2 is released, is in the integration
+notes (Release 1.2): new timing models (with typical and shift-mode ones
+added), netlist, SPEF, scan chains and test patterns, pin antenna areas
+and decap capacitance.
+
 Release 1.1
 -----------
 

@@ -31,6 +31,15 @@ against the plan's ceiling of 104, where run 07's full detailed route had
 redrawn 108, and fast hold is back at 1.0's +0.0155 ns. The project's own
 checks passed on both databases. Later commits change documents and
 pending-row text only.
+**Release 1.2, a lower-power implementation of 1.1 for the same die and
+pins, is in development and not signed off.** Its plan (specification,
+Release 1.2 power recovery) takes the power from the clock tree, and at the
+clock-tree stage it draws 48.2 mW of standard-cell power at full load
+against 1.1's 56.8 mW at the same stage. Its first full build routed clean
+but missed setup on one CORDIC path; `runs/09_power_recovery.rst` gives
+its figures. `make power` builds it, and `make signoff` builds all three
+releases, but the release run (run 09) has not been made, so the table
+below covers 1.0 and 1.1 only.
 `doc/release_notes.rst` lists what each release delivers and what stays
 open, `runs/07_dither_eco.rst` holds the ECO's plan, its review and its
 first run, and `runs/08_dither_route.rst` the routing change and run 08.
@@ -83,7 +92,8 @@ keeps the dither correlation that 1.1 removes.
 
 The machine's `signoff` command is the project's sign-off, and only its
 SIGNOFF PASS signs the block off. `signoff/pahrump_demod.toml` configures it
-for release 1.0 and `signoff/pahrump_demod_dither.toml` for release 1.1.
+for release 1.0, `signoff/pahrump_demod_dither.toml` for release 1.1 and
+`signoff/pahrump_demod_power.toml` for release 1.2.
 Both include the locked limits unchanged. The 1.1 configuration reads the
 patched RTL, proves the ECO's netlist against the resynthesized patched RTL,
 and holds ports, pins, pin order, outline, clock tree and placement frozen
@@ -110,10 +120,15 @@ fault, under a `[[fault]]` entry that the command's faults check runs:
 | 1.1 bench on the patched copy | the new reset value, bit for bit | `dither_reset_bit` |
 | `eco/dither_reset/decap_check.tcl` | no decap beside the ECO's new Metal1 | `decap_beside_metal1` |
 | `make decap-capacitance` | the decap cells' capacitance from the kit's models | `decap_cell_unknown` |
+| `make check-models-power` | 1.2's timing models and supply pins against 1.1's, 0.020 ns, 5 fF | `model_arc_later`, `supply_strap_moved` |
+| `checks/views.py --models` | 1.2's typical and shift models, partial antenna areas | `typ_view_from_slow`, `shift_view_missing`, `partial_antenna_dropped` |
+| `make check-power-power` | 1.2's full-load standard-cell power at most 53.6 mW | `power_over_aim` |
+| `eco/dither_reset/decap_check.tcl` on 1.2 | no decap beside a routed Metal1 patch | `decap_beside_patch` |
 
-Each check runs on both releases' databases (`make checks` for 1.0, and
-the same targets with the ECO's results for 1.1 in `make signoff-dither`),
-and the 1.1 configuration repeats every fault of 1.0 on the ECO's database.
+Each check runs on every release's database (`make checks` for 1.0, and
+the same targets with the release's results in `make signoff-dither` and
+`make signoff-power`), and the 1.1 and 1.2 configurations repeat every
+fault of 1.0 on their own databases.
 
 The SDC sets no slew limit on clock paths, so the command's own clock-pin
 slew check (150 ps at the typical corner) is the only one.
