@@ -361,8 +361,11 @@ else:
               f"{len(members)} flops, clocks {sorted(str(clock) for clock in clocks)}"
               + ("" if ends else ", does not end on its scan_out"))
         if last is not None:
-            check("stage1" not in last.getName(), f"scan chain {chain} does not end on a synchronizer's first stage",
-                  last.getName())
+            # A synchronizer's first register is named stage1 in demod_sync
+            # and the reset synchronizers; a pipeline register such as
+            # u_frontend/stage1_valid is not one.
+            check(not re.search(r"(^|/)stage1(\$|$)", last.getName()),
+                  f"scan chain {chain} does not end on a synchronizer's first stage", last.getName())
     check(chained == len(scan_flops), "nine chains hold every scan flop", f"{chained} of {len(scan_flops)}")
 
 print(f"---- {len(checked)} checks, {len(failures)} failed")
