@@ -81,11 +81,6 @@ foreach gate $gates {
     incr sram_reads [reads_sram $iterm]
   }
   if {$sram_reads} continue
-  # The ring's gate stays whole: its 25 MHz tree sets no latency that
-  # matters, and four copies stretched its enable net beyond the slew limit
-  # (2.71 ns at the copies' GATE pins against 2.51).
-  set clock_net [[$gate findITerm CLK] getNet]
-  if {$clock_net ne "NULL" && [$clock_net getName] eq "ring_clk"} continue
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   set span_x [expr {[::tcl::mathfunc::max {*}$xs] - [::tcl::mathfunc::min {*}$xs]}]
