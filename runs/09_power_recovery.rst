@@ -108,6 +108,123 @@ K = 4 / full load            45.0%        43.9%
 idle / full load             11.0%        8.8%
 ===========================  ===========  ===========
 
+First full build of 1.2
+-----------------------
+
+The first full build ran ``make power`` and the 1.2 configuration of the
+sign-off command in a clone at commit ``6dafdfe``, on a copy of run 08's
+``build/`` without 1.2's folders, with the ECO changes of commits
+``0f191c8``, ``a529136`` and ``eaf59f5`` copied in. Its flow files give the
+same database as the flow at this record's commit, which adds only the
+seed check (FLW-0967) and a fix of the floorplan check. Two earlier tries
+of it are not counted: in one the ECO's first round crashed the resizer
+(a segmentation fault in ``rsz::Resizer::stitchTrees`` under the unbuffer
+move), and in the other a stale ``make check-floorplan-power`` started a
+second ECO loop that wrote the same database as the first.
+
+Stage figures, both corners loaded (``build/flow/runs/power``), against
+1.0's run 08:
+
+===========  ================  ================  =================
+stage        setup WNS / TNS   hold, fast        port regs (slow)
+===========  ================  ================  =================
+tree         -0.105 / -0.503   +0.049            2.616 ns
+             (1.0 -0.012)      (1.0 +0.047)      (1.0 2.588)
+global       -0.911 / -45.8    +0.051            
+route        (1.0 -0.708 /     (1.0 +0.007)
+             -42.7)
+routed       -0.167 / -1.08    -0.054            2.508 ns
+             (1.0 -0.151)      (1.0 -0.052)
+after ECO    -0.063 / -0.063   +0.034            
+===========  ================  ================  =================
+
+The ECO rounds size, swap and clone only. With buffering, round 1 strung
+15 ``sg13g2_buf_1`` (``rebuffer19545`` to ``rebuffer19559``) on the
+CORDIC's first-stage carry and took setup from -0.167 to -0.693 ns. Sizing
+alone moved it by nothing in three rounds, and the targeted round delayed
+the clock of 17 CORDIC registers, which left one endpoint,
+``g_stage[1].g_carry.y_reg[22]``:
+
+::
+
+    [INFO FLW-0979] ECO: u_atan/g_stage[1].g_carry.y_reg[22]$_DFF_P_/D misses setup by -0.084 ns, but launch slack 0.329 and hold 0.359 leave no room
+
+The decap step with the router's patches replaced no decap and placed
+82,710 (1,004,428 um2), and its check found none beside routed Metal1.
+
+The sign-off command on it:
+
+::
+
+    FAIL  slack        38 of 39 items passed
+          fail setup/func/slow_1p08V_125C: -0.059861 ns (at least 0), u_atan/g_stage[0].g_carry.x_reg[7]$_DFF_P_/Q to u_atan/g_stage[1].g_carry.y_reg[22]$_DFF_P_/D; 1 of 9257 endpoints miss
+
+Every other check that had finished when this record was written passed:
+electrical, frozen (ports, pins, pin order, outline against 1.1's final
+database), equiv against 1.1's synthesized netlist, rtl (146 of 14,864
+compare points rest on random cycles, all in ``u_diffrot``: the
+``p_high_i5`` products and their kin), LVS, DRC, power, IR drop and the
+goals. SIGNOFF_VERDICT_LINE
+
+Power of the routed build by ``checks/power_ratios.py`` with the aim
+(``make check-power-power`` reads the same):
+
+::
+
+    workload       391.7-69497.2    pass        99.9%    21.105    15.100    14.570    50.775    10.239
+    k4            3366.9-72472.5    pass        99.9%     8.866     5.893     7.938    22.697     0.843
+    idle          2058.5-35394.5    pass        99.9%     1.337     0.201     3.681     5.219     0.004
+    full load: 50.775 mW (at most 53.6 mW) ok
+    idle/full load: 10.3% (limit 15%) ok
+    k4/full load: 44.7% (limit 55%) ok
+
+==========================================  =========  =========  =========
+standard cells, full load (mW)              1.1        1.2        change
+==========================================  =========  =========  =========
+clock network above the gates               5.267      3.378      -1.889
+clock gates                                 0.539      0.611      +0.072
+clock network below the gates               17.367     10.519     -6.848
+register clock pins                         13.987     13.952     -0.035
+register internal and output switching      7.033      7.153      +0.120
+combinational logic                         15.312     15.100     -0.212
+fill and decap                              0.060      0.062      +0.002
+total                                       59.565     50.775     -8.790
+K = 4                                       26.993     22.697     -4.296
+idle                                        7.029      5.219      -1.810
+==========================================  =========  =========  =========
+
+By kind, 1.2 has 1,341 clock buffers (12.40 mW against 19.87), 98 delay
+buffers (1.23 against 2.12), 133 clock gates, 626 hold cells and 4,193
+repair buffers. The full-load figure is 14.8% below 1.1's, past the aim of
+10%.
+
+The boundary does not hold. ``checks/model_compare.py`` fails 1.2's models
+against 1.1's in 424 arcs:
+
+::
+
+    slow    ring_capture           setup_rising fall_constraint           2.501     3.875    1.374
+    slow    adc_trigger            setup_rising rise_constraint          -1.492    -0.451    1.041
+    slow    adc_valid              setup_rising rise_constraint          -1.517    -0.600    0.916
+    slow    m_axis_tdata[27]       rising_edge cell_fall @0.001           2.747     3.440    0.693
+    slow    scan_in[2]             hold_rising fall_constraint            1.138     1.765    0.627
+    slow    ring_clk               max_clock_tree_path cell_rise          2.330     1.915    0.415
+    slow    core_clk               min_clock_tree_path cell_rise          1.303     1.492    0.189
+    fast    core_clk               max_clock_tree_path cell_rise          1.230     1.226    0.004
+
+The mean clock arrival of the port registers was held (2.616 against
+2.588 ns at the tree stage), but the port nets' buffering and single port
+registers were not. The high-fanout inputs (``adc_valid``,
+``adc_trigger``, ``ring_capture``) reach their loads through slower
+buffer trees than in 1.1, and single output registers sit farther from
+their pins or later on the tree. The views check passes on 1.2's views,
+with its typical and shift models and partial antenna areas on 153 pins.
+
+What the next build needs, before the release run: the port nets and port
+registers placed and buffered as in 1.1 (their cells are seeded, but the
+buffers that 1.1's placement added are not), the clock of each port
+register held to 1.1's, and the CORDIC carry's last 0.06 ns.
+
 Checks seen to fail
 -------------------
 

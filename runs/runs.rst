@@ -119,3 +119,14 @@ that decided something is beside this table.
      - 0 (router, KLayout), 0 antenna nets
      - 45,065 (1.0), 45,091 (1.1)
      - 2,800,526
+   * - 09, first 1.2 build (``09_power_recovery.rst``)
+     - 6dafdfe with the ECO changes of a529136 and eaf59f5
+     - release 1.2 alone, flow to GDS and views, sign-off command, power check
+     - -0.060 (sign-off)
+     - -0.060 (sign-off)
+     - +0.034 (flow, fast)
+     - 0
+     - 0 (router), DRC and LVS passed
+     - 45,083
+     - 2,800,526
+
