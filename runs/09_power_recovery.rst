@@ -159,12 +159,46 @@ The sign-off command on it:
     FAIL  slack        38 of 39 items passed
           fail setup/func/slow_1p08V_125C: -0.059861 ns (at least 0), u_atan/g_stage[0].g_carry.x_reg[7]$_DFF_P_/Q to u_atan/g_stage[1].g_carry.y_reg[22]$_DFF_P_/D; 1 of 9257 endpoints miss
 
-Every other check that had finished when this record was written passed:
-electrical, frozen (ports, pins, pin order, outline against 1.1's final
-database), equiv against 1.1's synthesized netlist, rtl (146 of 14,864
-compare points rest on random cycles, all in ``u_diffrot``: the
-``p_high_i5`` products and their kin), LVS, DRC, power, IR drop and the
-goals. SIGNOFF_VERDICT_LINE
+The other checks passed, among them electrical, clocks, frozen (ports,
+pins, pin order, outline against 1.1's final database), equiv against
+1.1's synthesized netlist, rtl (146 of 14,864 compare points rest on random
+cycles, all in ``u_diffrot``: the ``p_high_i5`` products and their kin),
+LVS, DRC, power, IR drop and both goals, except the faults check and the
+record check, which has no 1.2 figures yet:
+
+::
+
+    SIGNOFF FAIL pahrump_demod_power (not signed off): 28 passed; failed: slack, faults, record; not applicable: lock, rebuilt, levels
+
+The command's own figures, against 1.1's of run 08:
+
+=====================================  ===========  ===========
+figure                                 1.1          1.2
+=====================================  ===========  ===========
+setup, func, slow                      +0.045 ns    -0.060 ns
+hold, fast                             +0.0155 ns   +0.045 ns
+shift setup, slow                      +13.53 ns    +12.77 ns
+workload power                         52.23 mW     45.16 mW
+power_mw - macro_power_mw (goal 41.6)  46.22 mW     39.15 mW
+clock_power_mw (goal 13.1)             18.75 mW     11.78 mW
+mean core_clk arrival, slow            2.469 ns     2.558 ns
+port registers from the mean           0.481 ns     0.371 ns
+clock-pin slew, typical                83 ps        94 ps
+IR drop, VDD                           2.80 mV      2.43 mV
+placed cells                           45,091       45,102
+wire length                            2,101,266    2,084,264 um
+DRC, LVS                               0, clean     0, clean
+=====================================  ===========  ===========
+
+16 of the 20 faults were caught. ``model_arc_later`` and
+``supply_strap_moved`` cannot show their own failure, because the model
+comparison fails without them. ``floorplan_routes_on_topmetal2`` found
+its check failing on the clean copy too, on a false failure of the
+floorplan check (a chain ending on ``u_frontend/stage1_valid``, a pipeline
+register whose name holds ``stage1``), which is fixed in this record's
+commit. ``clock_gates_open`` stopped Verilator with an internal error
+(``V3Localize.cpp:210: AstVarRef not under function``) on 1.2's netlist
+with every gate tied open. The pending list carries each of them.
 
 Power of the routed build by ``checks/power_ratios.py`` with the aim
 (``make check-power-power`` reads the same):

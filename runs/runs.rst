@@ -127,6 +127,6 @@ that decided something is beside this table.
      - +0.034 (flow, fast)
      - 0
      - 0 (router), DRC and LVS passed
-     - 45,083
+     - 45,102
      - 2,800,526
 
