@@ -227,6 +227,13 @@ K = 4                                       26.993     22.697     -4.296
 idle                                        7.029      5.219      -1.810
 ==========================================  =========  =========  =========
 
+The project's own checks on the build passed: ``make checks`` with 1.2's
+results (power ratios with the aim, four-state reset, TopMetal2, gated
+flops, scan shift through all nine chains, views with the typical and shift
+models and partial antenna areas), and the floorplan check on 1.2's final
+database with this record's fix (122 checks, utilization 53.98% of the
+2116.80 x 1323.00 um core at the floorplan).
+
 By kind, 1.2 has 1,341 clock buffers (12.40 mW against 19.87), 98 delay
 buffers (1.23 against 2.12), 133 clock gates, 626 hold cells and 4,193
 repair buffers. The full-load figure is 14.8% below 1.1's, past the aim of
