@@ -84,11 +84,18 @@ set ::cap_share 0.9
 # (fast and slow corner, scan shift included, since the flow's SDC leaves
 # scan_en free) can give up the delay.
 set ::skew_target 0.05
-set ::skew_launch_reserve 0.4
+# A flow can set its own launch reserve (ECO_SKEW_LAUNCH_RESERVE).
+set ::skew_launch_reserve [expr {[info exists ::env(ECO_SKEW_LAUNCH_RESERVE)] ? $::env(ECO_SKEW_LAUNCH_RESERVE) : 0.4}]
 set ::skew_hold_reserve 0.12
 set ::skew_buffer sg13g2_buf_1
 set ::skew_max_buffers 3
 set ::skew_count 0
+# A buffer placed far from the gate that drives it leaves that gate to drive
+# the long wire, and the CORDIC's carry gates (sg13g2_nand2_2, nand3_1,
+# nand3b_1) have no larger size. Where ECO_BUFFER_DISTANCE (um) is set, such
+# a buffer on a failing path is moved next to its driver in the targeted round.
+set ::buffer_distance [expr {[info exists ::env(ECO_BUFFER_DISTANCE)] ? $::env(ECO_BUFFER_DISTANCE) : 0}]
+set ::moved_buffers {}
 
 proc worst_path_slack {args} {
   set path [lindex [find_timing_paths {*}$args] 0]
@@ -147,6 +154,36 @@ proc size_for_capacitance {} {
   }
   set left [capacitance_pins]
   utl::info FLW 977 "ECO: $sized drivers sized for capacitance, [llength $left] still above [expr {round(100 * $::cap_share)}]%"
+}
+
+proc move_buffers_to_drivers {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set moves {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input"} continue
+      set buffer [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [dict exists $moves $buffer]} continue
+      if {[[[$buffer findITerm X] getNet] getSigType] eq "CLOCK"} continue
+      set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set gate [$driver getInst]
+      if {[string match sg13g2_buf_* [[$gate getMaster] getName]] || [[$gate getMaster] isBlock]} continue
+      lassign [$buffer getLocation] x y
+      lassign [$gate getLocation] gate_x gate_y
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+      if {$distance <= $::buffer_distance} continue
+      dict set moves $buffer $gate
+      utl::info FLW 984 [format "ECO: %s on the path to %s is %.0f um from its driver %s, moved beside it" \
+        [$buffer getName] [get_full_name [get_property $path endpoint]] $distance [$gate getName]]
+    }
+  }
+  dict for {buffer gate} $moves {
+    $buffer setLocation {*}[$gate getLocation]
+    lappend ::moved_buffers [$buffer getName]
+  }
 }
 
 proc delay_capture_clocks {} {
@@ -249,6 +286,9 @@ foreach round [list $round] {
     # resizer stops on its own parasitics state (EST-0104) once the database
     # has been edited directly.
     size_for_capacitance
+    if {$::buffer_distance > 0} {
+      move_buffers_to_drivers
+    }
     delay_capture_clocks
   } else {
     if {$round == 1 || $setup_slow < -0.15} {
@@ -269,7 +309,7 @@ foreach round [list $round] {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] || $name in $::moved_buffers} continue
     if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst

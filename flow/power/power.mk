@@ -67,15 +67,27 @@ power-finish: power-route
 # without buffering, which then strung 15 sg13g2_buf_1 on one CORDIC carry
 # and took setup from -0.167 to -0.693 ns.
 POWER_ECO_MOVES = sizeup,swap,clone
+# The targeted round moves a buffer on a failing path that stands over 50 um
+# from its driver next to it, because sizing cannot mend the CORDIC's
+# first-stage carry: its gates have no larger size, and its fanout buffer
+# stood 147 um from the sg13g2_nand2_2 that drives it. The round's useful
+# skew keeps 0.3 ns, not 0.4, on the paths that a register launches, so that
+# u_atan/g_stage[1].g_carry.y_reg[22], with 0.33 ns into stage 2, can take a
+# second clock buffer.
+POWER_ECO_BUFFER_DISTANCE = 50
+POWER_ECO_LAUNCH_RESERVE = 0.3
 power-eco: power-finish
 	@mkdir -p $(STAMPS) $(POWER_ECO_LOGS) $(FLOW_WORK)/power/runs
-	@digest=$$(cat $(STAMPS)/power_finish | sha256sum; sha256sum $(POWER_ECO_INPUTS) | sha256sum; echo $(ECO_ROUNDS) $(POWER_ECO_MOVES)); \
+	@digest=$$(cat $(STAMPS)/power_finish | sha256sum; sha256sum $(POWER_ECO_INPUTS) | sha256sum; \
+	  echo $(ECO_ROUNDS) $(POWER_ECO_MOVES) $(POWER_ECO_BUFFER_DISTANCE) $(POWER_ECO_LAUNCH_RESERVE)); \
 	if [ "$$digest" == "$$(cat $(STAMPS)/power_eco 2>/dev/null)" ] && [ -f $(POWER_ECO_RESULTS)/6_final.gds ]; then \
 	  echo "power-eco: inputs unchanged, kept"; \
 	else \
 	  rm -f $(STAMPS)/power_eco $(POWER_ECO_RESULTS)/6_final.gds $(POWER_ECO_RESULTS)/6_1_merged.gds; \
 	  for round in $(ECO_ROUNDS); do \
-	    ECO_ROUND=$$round ECO_SETUP_MOVES=$(POWER_ECO_MOVES) FLOW_RESULTS=$(POWER_RESULTS) ECO_RESULTS=$(POWER_ECO_RESULTS) ECO_REPORTS=$(POWER_ECO_REPORTS) \
+	    ECO_ROUND=$$round ECO_SETUP_MOVES=$(POWER_ECO_MOVES) ECO_BUFFER_DISTANCE=$(POWER_ECO_BUFFER_DISTANCE) \
+	      ECO_SKEW_LAUNCH_RESERVE=$(POWER_ECO_LAUNCH_RESERVE) \
+	      FLOW_RESULTS=$(POWER_RESULTS) ECO_RESULTS=$(POWER_ECO_RESULTS) ECO_REPORTS=$(POWER_ECO_REPORTS) \
 	      FLOW_WORK=$(FLOW_WORK)/power openroad -no_init -threads $(POWER_THREADS) -exit flow/eco.tcl \
 	      > $(POWER_ECO_LOGS)/eco$$round.log 2>&1 || { tail -20 $(POWER_ECO_LOGS)/eco$$round.log; exit 1; }; \
 	  done; \
