@@ -20,10 +20,10 @@ registers, and gates whose registers spread widely are copied. At the
 clock-tree stage 1.2 draws 48.2 mW against 1.1's 56.8 mW at the same
 stage, with its port registers clocked within 30 ps of 1.1's. The first
 full build of 1.2 (``runs/09_power_recovery.rst``) draws 50.8 mW at full
-load, 14.8% below 1.1, with DRC and LVS clean. It misses setup by 0.060 ns
-on one CORDIC path, and its models are worse than 1.1's at the port paths
-by up to 1.37 ns, so it cannot yet replace 1.1 at the chip. Both misses
-stand in the pending list.
+load, 14.8% below 1.1, with DRC and LVS clean, and with a second build of
+its ECO it meets setup. Its models are worse than 1.1's at the port paths
+by up to 1.37 ns, so it cannot yet replace 1.1 at the chip. That miss
+stands in the pending list.
 
 What changes for the chip, once 1.2 is released, is in the integration
 notes (Release 1.2): new timing models (with typical and shift-mode ones

@@ -3,9 +3,10 @@ Run 09: release 1.2, power recovery
 
 Release 1.2 implements 1.1's RTL again for lower power (specification,
 Release 1.2 power recovery). This record holds the breakdown that the plan
-rests on, the trials that chose the tree and placement settings, and the
-first full build of 1.2. The release run itself, one ``make signoff`` of all
-three releases from an empty ``build/``, has not been made yet.
+rests on, the trials that chose the tree and placement settings, the first
+full build of 1.2, a second build of its ECO and the trials on its port
+paths. The release run itself, one ``make signoff`` of all three releases
+from an empty ``build/``, has not been made yet.
 
 Where 1.1's power goes
 ----------------------
@@ -265,6 +266,119 @@ What the next build needs, before the release run: the port nets and port
 registers placed and buffered as in 1.1 (their cells are seeded, but the
 buffers that 1.1's placement added are not), the clock of each port
 register held to 1.1's, and the CORDIC carry's last 0.06 ns.
+
+Second build of the ECO
+-----------------------
+
+The CORDIC miss was read path by path against 1.1. The clock is not the
+cause: 1.2 clocks the pair 0.19 ns better than 1.1. The data path along the
+same pins is 0.47 ns longer, 0.200 ns of it on the carry's fanout net
+``_03129_``, whose buffer ``place14114`` stood 147 um from its driver
+``u_atan/_09592_`` (``sg13g2_nand2_2``), so the gate drove the long wire.
+1.0's first ECO round had buffered it right beside the gate, which 1.2's
+rounds cannot do, and eleven of the path's gates (``sg13g2_nand3_1``,
+``sg13g2_nand3b_1``) have no larger size. The targeted round now moves a
+buffer on a failing path that stands more than 50 um from the gate that
+drives it next to that gate, and keeps 0.3 ns instead of 0.4 of launch
+slack for its useful skew, so that ``g_stage[1].g_carry.y_reg[22]`` (0.33 ns
+into stage 2) takes a second clock buffer. Both settings are 1.2's alone;
+1.0's round 4 rerun with the changed script on its own round 3 gave run 08's
+figures line for line.
+
+The ECO rounds ran again, as ``flow/power/power.mk`` runs them at this
+record's commit and at 6 threads, on the first build's routed database,
+followed by the decaps, the GDS, the views and the sign-off command at this
+record's commit:
+
+===========  ================  ============
+ECO round    setup WNS         hold, fast
+===========  ================  ============
+1            -0.171            +0.045
+2            -0.171            +0.048
+3            -0.169            +0.051
+4            +0.065            +0.034
+===========  ================  ============
+
+::
+
+    [INFO FLW-0984] ECO: place14114 on the path to u_atan/g_stage[1].g_carry.y_reg[22]$_DFF_P_/D is 147 um from its driver u_atan/_09592_, moved beside it
+
+The sign-off command on the result passes slack, with setup at
++0.072 ns and fast hold at +0.045 ns, and fails only where this is not the
+release run or a model comparison is already pending:
+
+::
+
+    FAIL  slack        39 of 40 items passed, 96 s
+          fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row pahrump_demod_power:slack:setup/func/slow_1p08V_125C: remove the row
+    OPEN  faults       18 of 20 items passed, 742 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL pahrump_demod_power (not signed off): 28 passed; failed: slack, record; open: faults; not applicable: lock, rebuilt, levels
+
+The setup row is removed from the pending list, and so is
+``clock_gates_open``, which the faults check now catches (below). The two
+faults that stay open are the model comparison's own, which fails without
+them (424 arcs, unchanged by the ECO). The goals hold at 39.15 mW
+(``power_mw - macro_power_mw``, at most 41.59) and 11.78 mW of clock power
+(at most 13.1), and ``make checks`` with 1.2's results passes, at 50.780 mW
+of full-load standard-cell power (idle 10.3%, K = 4 44.7%), as does the
+floorplan check on the final database. The new cells are two clock buffers
+(45,104 placed).
+
+``clock_gates_open`` is caught now. Verilator 5.046 sets a process's
+activity flag outside any function when the process begins with a delay,
+as the bench's ring clock does, and then stops in V3Localize. On 1.2's
+netlist with every gate open, enough ring clock nets read the bench's
+``ring_clk`` directly for that process to get a flag of its own.
+``checks/power_window.vlt`` makes ``ring_clk`` public, so that the nets
+read the port. The clean figures of 1.1 and 1.2 are the same to the last
+digit with and without it, and their SAIF files are identical.
+
+Boundary trials
+---------------
+
+The port paths were tried on copies of the first build's ECO database
+(round 4), each trial as ECO rounds with routing and extraction, then the
+slow and fast models and the comparison with 1.1's. None is in the flow;
+the scripts are kept on branch ``boundary-rounds``.
+
+=============================================  ========  ===========================
+trial                                          arcs      setup / hold fast (ns)
+                                               worse     after the trial
+=============================================  ========  ===========================
+first build, as built                          424       -0.063 / +0.034
+each port register's clock moved up its tree   457       -0.064 / -0.144
+or delayed by buffers, to 1.1's arrival                  (a second try)
+port paths repaired against 1.1's slacks,      627       -0.063 / -0.103
+as port budgets, by the resizer
+port chains, end cells and scan chain ends     403       -0.043 / +0.033
+as in 1.1
+the same, then port register clocks moved to   435       -0.043 / -0.123
+nearby nets of their domain with buffers
+=============================================  ========  ===========================
+
+The clock moves missed their aim after routing. A register moved to
+another net was timed from the pins that the net already had, but the
+registers that moved to the same early nets loaded them, and after
+routing the 208 port registers arrived a median 0.17 ns later than 1.1's
+(at most 0.38) and 0.12 ns later than predicted. The first try of the step
+ended in a crash of the session after its database was written (a double
+free once hundreds of trial buffers had been made and destroyed), so its
+timing figures come from a second try with fewer of them. The repair against
+1.1's slacks upsized delay cells to win setup and left the ``adc_data``
+hold arcs up to 1.0 ns worse. Copying 1.1's port chains and their end cells
+(145 ports, with 16 scan chain ends traded for 1.1's registers, and scan
+shift still passing on the netlist) cured ``adc_valid``, ``adc_trigger`` and
+``ring_out``, but left the clock arrivals and ``ring_capture``, whose path
+forks into the copied clock gates' enables.
+
+Two limits stand beyond the port registers. The comparison also holds each
+model's insertion delays, the earliest and latest clock sink, to 1.1's
+within 0.020 ns either way, and 1.2's earliest ``core_clk`` sink is
+0.19 ns later and its latest ``ring_clk`` sink 0.41 ns earlier than 1.1's,
+which no port-register edit moves. And ``ring_capture`` and
+``ring_update`` fan out through buffer trees into 1.2's gate copies, which
+1.1 does not have.
 
 Checks seen to fail
 -------------------

@@ -37,10 +37,12 @@ Release 1.2 power recovery) takes the power from the clock tree, and at the
 clock-tree stage it draws 48.2 mW of standard-cell power at full load
 against 1.1's 56.8 mW at the same stage. Its first full build draws
 50.8 mW at full load against 1.1's 59.6 (K = 4 at 44.7% and idle at 10.3%
-of it), with DRC and LVS clean, but it misses setup by 0.060 ns on one
-CORDIC path, and its timing models are worse than 1.1's at the port paths
-(`make check-models-power` fails), so it is no drop-in replacement yet;
-`runs/09_power_recovery.rst` gives its figures. `make power` builds it, and `make signoff` builds all three
+of it), with DRC and LVS clean, and with the ECO of commit `364e543` it
+meets setup (+0.072 ns) and passes every sign-off check except the model
+comparison's two faults and the record, which only the release run writes. Its timing models are still worse than 1.1's at
+the port paths (`make check-models-power` fails in 424 arcs), so it is no
+drop-in replacement yet; `runs/09_power_recovery.rst` gives its figures
+and the trials on the port paths. `make power` builds it, and `make signoff` builds all three
 releases, but the release run (run 09) has not been made, so the table
 below covers 1.0 and 1.1 only.
 `doc/release_notes.rst` lists what each release delivers and what stays
