@@ -400,12 +400,17 @@ The installed OpenROAD writes no antenna data into an abstract, so
 ``flow/partial_antenna.tcl`` computes them from the routed wires. The LEF
 gives no cumulative ratios from inside the block and no side areas.
 
-The clock tree of 1.2 is built to hold 1.1's insertion delay to the port
-registers, so that the boundary arcs stay where the chip timed them. ``make
+The clock tree of 1.2 has to hold 1.1's clock arrival at every port
+register, so that the boundary arcs stay where the chip timed them. In run
+09 it does not yet (424 arcs worse than 1.1's), and 1.2 is not released
+until it does. ``make
 check-models-power`` compares 1.2's slow and fast models with 1.1's at every
 pin and arc, and fails where 1.2 is worse by more than 0.020 ns: a larger
 setup or hold constraint, a later clock to output at the slow corner, or an
-earlier one at the fast corner. It also fails on a pin or arc that only one
-release has, and on any change to the VDD and VSS rectangles of the LEF.
-Insertion delays are listed but not judged on their own.
+earlier one at the fast corner. The insertion delays (the earliest and the
+latest clock sink of each clock) may move by at most 0.020 ns either way,
+because the chip balances its tree to them, and each input pin may load
+the chip's driver by at most 5 fF more. It also fails on a pin or arc that
+only one release has, and on any change to the VDD and VSS rectangles of
+the LEF.
 

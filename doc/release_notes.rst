@@ -10,20 +10,27 @@ again inside 1.1's outline, with 1.1's pins, pin order and supply straps.
 It is not released and not signed off. Its plan is in the specification
 (Release 1.2 power recovery), and its flow (``make power``), sign-off
 configuration (``signoff/pahrump_demod_power.toml``), checks and views are
-in place. The release run that builds 1.0, 1.1 and 1.2 from an empty
-``build/`` at one commit (run 09) has not been made.
+in place.
 
 The plan takes the power from the clock tree, which draws 23.2 of 1.1's
 59.6 mW at full load. The tree builder's buffers become ``sg13g2_buf_8``
 instead of ``sg13g2_buf_16``, clock gates move to the middle of their
-registers, and gates whose registers spread widely are copied. At the
-clock-tree stage 1.2 draws 48.2 mW against 1.1's 56.8 mW at the same
-stage, with its port registers clocked within 30 ps of 1.1's. The first
-full build of 1.2 (``runs/09_power_recovery.rst``) draws 50.8 mW at full
-load, 14.8% below 1.1, with DRC and LVS clean, and with a second build of
-its ECO it meets setup. Its models are worse than 1.1's at the port paths
-by up to 1.37 ns, so it cannot yet replace 1.1 at the chip. That miss
-stands in the pending list.
+registers, and gates whose registers spread widely are copied. Run 09, the
+release run of all three releases from an empty ``build/`` at commit
+``d0c7c80``, gave::
+
+    SIGNOFF OPEN pahrump_demod_power (not signed off): 29 passed; open: faults; not applicable: lock, rebuilt, levels, record
+
+1.2 meets timing (setup +0.072 ns, fast hold +0.045 ns), both power goals
+(39.15 mW without the SRAMs against at most 41.59, 11.78 mW of clock power
+against at most 13.1) and the project's aim (50.78 mW at full load against
+at most 53.6, 14.8% below 1.1), with DRC and LVS clean. Its timing models
+are worse than 1.1's at the port paths in 424 arcs, by up to 1.37 ns, so it
+cannot yet replace 1.1 at the chip, and the two faults of the model
+comparison cannot show a failure of their own. A trial that copied 1.1's
+clock paths to the port registers matched them at the clock-tree stage but
+not after routing (``runs/09_power_recovery.rst``). These misses stand in
+the pending list.
 
 What changes for the chip, once 1.2 is released, is in the integration
 notes (Release 1.2): new timing models (with typical and shift-mode ones
@@ -67,7 +74,13 @@ again with ``--record`` on run 08's build at that commit, gave::
 Release 1.1 is signed off. Every limit of the specification and every goal
 of the ECO's plan is met, 13 of 13 planted faults are caught, and the
 project's own checks pass on its database. Release 1.0 repeated runs 06
-and 07 exactly. The figures of run 08:
+and 07 exactly. Run 09, the release run of commit ``d0c7c80``, signed off
+both releases again from one build, with every figure equal to run 08's::
+
+    SIGNOFF PASS pahrump_demod: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+    SIGNOFF PASS pahrump_demod_dither: 30 passed; not applicable: lock, rebuilt, levels, record
+
+The figures of run 08:
 
 ==========================================  ==================  ==================
 figure                                      1.0 (run 08)        1.1 (run 08)

@@ -1124,6 +1124,17 @@ pin and fails where 1.2 is worse by more than 0.020 ns. The supply pins of
 the LEF are compared with 1.1's too, because the sign-off command's frozen
 pins leave supply pins out.
 
+Holding the mean arrival is not enough. Each port register has its own
+arrival in 1.1 (0.48 ns apart at the slow corner), and 1.2's
+``sg13g2_buf_8`` branches have a higher slow-to-fast ratio than 1.1's
+``sg13g2_buf_16`` ones, so no added or removed delay puts most port
+registers within 0.020 ns of 1.1's at both corners. 1.2's models fail the
+comparison in 424 arcs (run 09). The next build copies 1.1's clock paths
+to the port registers (251 cells) and hangs 1.2's trees below them. That
+costs about 2.6 mW at full load at the tree stage, and it matched every
+port register at that stage, but the copied nets must also be wired as in
+1.1 before the arcs hold after routing (``runs/09_power_recovery.rst``).
+
 Goals
 ~~~~~
 

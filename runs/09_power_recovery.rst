@@ -4,9 +4,11 @@ Run 09: release 1.2, power recovery
 Release 1.2 implements 1.1's RTL again for lower power (specification,
 Release 1.2 power recovery). This record holds the breakdown that the plan
 rests on, the trials that chose the tree and placement settings, the first
-full build of 1.2, a second build of its ECO and the trials on its port
-paths. The release run itself, one ``make signoff`` of all three releases
-from an empty ``build/``, has not been made yet.
+full build of 1.2, a second build of its ECO, the trials on its port
+paths, the release run of all three releases and a trial of a clock tree
+that copies 1.1's port paths. The release run gave SIGNOFF PASS for 1.0
+and 1.1 and SIGNOFF OPEN for 1.2, whose timing models are still worse than
+1.1's at the port paths.
 
 Where 1.1's power goes
 ----------------------
@@ -379,6 +381,140 @@ within 0.020 ns either way, and 1.2's earliest ``core_clk`` sink is
 which no port-register edit moves. And ``ring_capture`` and
 ``ring_update`` fan out through buffer trees into 1.2's gate copies, which
 1.1 does not have.
+
+Release run
+-----------
+
+Run 09 is one ``make signoff SIGNOFF_FLAGS=--record`` from an empty
+``build/`` in a fresh clone at commit ``d0c7c80``, from 01:56 to 06:50.
+It built 1.0, the ECO of 1.1 on it and 1.2 beside 1.0's flow, and ran the
+three sign-off configurations and the project's checks on each:
+
+::
+
+    SIGNOFF PASS pahrump_demod: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+    SIGNOFF PASS pahrump_demod_dither: 30 passed; not applicable: lock, rebuilt, levels, record
+    SIGNOFF OPEN pahrump_demod_power (not signed off): 29 passed; open: faults; not applicable: lock, rebuilt, levels, record
+
+Release 1.0 and release 1.1 are signed off by the same run, with every
+fault caught (10 of 10 and 13 of 13) and every figure equal to run 08's,
+so ``--record`` left their rows in ``runs/signoff.csv`` as they were. 1.2's
+build repeats the second ECO build above to the last digit (setup
++0.071935 ns, fast hold +0.044878 ns, 45.163 mW of workload power,
+39.151 mW without the SRAMs), and its 19 figures are now in
+``runs/signoff.csv``. Its faults check stays open on the two faults of the
+model comparison, which fails without them:
+
+::
+
+    OPEN  faults       18 of 20 items passed, 822 s
+            error model_arc_later: the command fails without the fault: model compare: FAIL, 424 problems against build/views_dither
+
+The lock check compares nothing in a clone outside the project's work
+tree, and ``signoff lock`` on main at the run's commit passes (0 of 88
+locked files changed). The project's own checks passed on all three
+databases (power ratios, four-state reset, TopMetal2, gated flops, scan
+shift through all nine chains, views and the floorplan check), except
+``make check-models-power``, which fails 1.2 in 424 arcs as before.
+
+Figures of run 09, from the sign-off reports (``build/signoff/*/report.json``)
+and the project's checks (``make checks``, the power tables and
+``flow/power``'s tree dumps), for 1.1 and 1.2:
+
+==========================================  ==================  ==================
+figure                                      1.1                 1.2
+==========================================  ==================  ==================
+setup, func, slow                           +0.045 ns           +0.072 ns
+hold, func, fast / slow                     +0.0155 / +0.158    +0.045 / +0.141
+shift setup, slow / hold, fast              +13.53 / +0.0155    +12.77 / +0.051
+slew, capacitance, fanout                   no pin over         no pin over
+clock-pin slew, typical                     83 ps               94 ps
+port registers from the mean arrival        0.481 ns            0.371 ns
+mean core_clk arrival, slow / fast          2.469 / 1.080 ns    2.558 / 1.075 ns
+core_clk model insertion, slow, min / max   1.303 / 2.754 ns    1.492 / 2.893 ns
+full load / K = 4 / idle (standard cells)   59.57 / 26.99 /     50.78 / 22.70 /
+                                            7.03 mW             5.22 mW
+K = 4 / full load, idle / full load         45.3%, 11.8%        44.7%, 10.3%
+workload power, with / without SRAMs        52.23 / 46.22 mW    45.16 / 39.15 mW
+clock power (sign-off)                      18.75 mW            11.78 mW
+IR drop, VDD                                2.80 mV             2.43 mV
+DRC, LVS                                    0, clean            0, clean
+registers, clock gates                      4,322, 83           4,322, 133
+clock buffers, delay buffers, dummy loads   1,377, 105, 228     1,341, 98, 276
+repair buffers, hold cells, tie and port    4,246, 581, 776     4,193, 626, 780
+clock levels to a register, core_clk        13 / 16 / 23        14 / 17 / 24
+(min / median / max)
+placed cells, cell area                     45,091, 714,244     45,104, 683,597
+                                            um2                 um2
+wire length                                 2,101,266 um        2,084,273 um
+==========================================  ==================  ==================
+
+The clock buffers of 1.2 draw 12.40 mW at full load against 1.1's 19.87,
+the whole saving: 1.2's tree is as deep as 1.1's, with smaller buffers.
+The power tables of both releases are written by ``make
+power-breakdown-dither`` and ``make power-breakdown-power`` to
+``build/checks/power_tables_1_1.txt`` and ``power_tables_1_2.txt``; the
+groups by unit stand in the first sections of this record.
+
+A tree on 1.1's port paths
+--------------------------
+
+The port registers' arrivals show why no edit of 1.2's tree holds the
+arcs. 1.2's ``sg13g2_buf_8`` branches have a higher slow-to-fast ratio
+than 1.1's ``sg13g2_buf_16`` ones (2.467 against 2.411 at the port
+registers, median), so a register whose clock is moved to 1.1's arrival at
+the fast corner still misses at the slow corner by a median 0.06 ns. Only
+4 to 13 of 192 port registers could be matched at both corners within
+0.020 ns by adding or removing delay. The port registers need 1.1's kind
+of clock path, not only its insertion delay.
+
+A trial therefore built 1.2's tree with 1.1's paths to the port registers
+copied: the union of the paths from ``core_clk`` to the 208 port registers
+and the whole ``ring_clk`` tree, 251 cells at 1.1's places and with 1.1's
+loads, with every other register hung under the buffer that it lay under
+in 1.1, where 1.2's tree builder works below it. The port chains, end
+cells and scan chain ends were copied as in the boundary trials. The
+scripts are on branch ``boundary-tree`` (``flow/power/boundary``), run by
+hand on 1.2's placement and not in the flow. At the tree stage, with
+placement parasitics, every port register arrives exactly at 1.1's time at
+both corners, the ring's sinks too, and the latest ``core_clk`` register
+within 0.018 ns of 1.1's after the buffers above 115 late registers were
+upsized. Setup is -0.126 ns and hold +0.048 ns at that stage.
+
+The copied paths cost power. In 1.1 they draw 3.72 mW at full load. With
+1.2's trees below them, the tree stage reads 50.78 mW at full load against
+48.23 for 1.2 as built (51.65 before roots with seven sinks or fewer were
+made to drive them directly), so a final figure near 53.3 mW is to be
+expected, under the aim of 53.6 but with little room.
+
+Routed without the ECO, the copy does not hold to 0.020 ns:
+
+=====================================  ==================  ==================
+routed database                        port registers      model comparison
+                                       within 0.020 ns     against 1.1
+                                       of 1.1, slow / fast
+=====================================  ==================  ==================
+1.2 as built (with the ECO)            35 / 67 of 192      424 arcs
+copied paths                           69 / 140 of 208     339 arcs
+copied paths, 1.1's non-default rule   54 / 202 of 208     271 arcs
+on its 60 clock nets that had it,
+no hold repair at the inputs
+=====================================  ==================  ==================
+
+1.2 as built ends its scan chains on other registers than 1.1, so 192 of
+its port registers are 1.1's. The ``adc_data`` registers arrive within
+0.003 ns of 1.1's in the first
+copy, but the ``m_axis_`` registers 0.06 ns late and the ring's up to
+0.15 ns late. With the non-default rule on the copied nets that had it in
+1.1, the ``m_axis_`` registers are 0.03 to 0.05 ns early and the ring's
+spread from -0.10 to +0.04 ns. The cells and loads are 1.1's, so what is
+left is the wiring: the router draws the long copied nets on other layers
+and with other neighbours than in 1.1. ``ring_capture`` setup stays up to
+1.5 ns worse, and the scan outputs up to 0.5 ns, because their paths end
+in logic that 1.2 placed and buffered afresh. Holding the arcs to
+0.020 ns would take 1.1's wiring of the copied nets as well, and a placed
+and buffered copy of the ``ring_capture`` and scan paths, and a full build
+with the ECO to see what power is then left.
 
 Checks seen to fail
 -------------------

@@ -35,3 +35,22 @@ pahrump_demod_dither,setup_slack_ns,0.045211
 pahrump_demod_dither,synth_cells,39729
 pahrump_demod_dither,timed_endpoints,18990
 pahrump_demod_dither,wire_length_um,2.10127e+06
+pahrump_demod_power,bench_bins_per_cycle,1
+pahrump_demod_power,bench_latency_cycles,22
+pahrump_demod_power,bench_latency_spread_cycles,0
+pahrump_demod_power,bench_window_end_ns,69497.2
+pahrump_demod_power,bench_window_start_ns,391.7
+pahrump_demod_power,cell_area_um2,683597
+pahrump_demod_power,core_area_um2,2.80053e+06
+pahrump_demod_power,die_area_um2,2.87954e+06
+pahrump_demod_power,excepted_endpoints,1578
+pahrump_demod_power,exceptions,12
+pahrump_demod_power,hold_slack_ns,0.044878
+pahrump_demod_power,max_delays_ns,48.333
+pahrump_demod_power,period_ns,8.333
+pahrump_demod_power,power_mw,45.1625
+pahrump_demod_power,setup_slack_ns,0.071935
+pahrump_demod_power,standard_cell_power_mw,39.151
+pahrump_demod_power,synth_cells,39729
+pahrump_demod_power,timed_endpoints,19094
+pahrump_demod_power,wire_length_um,2.08427e+06

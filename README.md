@@ -10,88 +10,83 @@ CORDIC and adds it into a 32-bit per-bin phase. One AXI4-Stream beat per bin
 leaves on the east edge, 22 cycles after the ADC word that closes the bin.
 Eight single-port SRAMs hold the per-bin state.
 
-![Layout of release 1.1 (run 08): standard cells colored by unit between the eight SRAMs](doc/layout.png)
+![Layout of release 1.1 (runs 08 and 09): standard cells colored by unit between the eight SRAMs](doc/layout.png)
 
 **Release 1.1 is release 1.0 with one functional ECO: the dither register
 of the offset estimate resets to 0x2545F491 instead of 1**, which removes
 the extra phase walk that the old value gave at some bin counts. The
 change is a patch of the RTL and testbench in `eco/dither_reset/` and a
 scripted stage on 1.0's final database that adds 26 inverters on decap
-sites and routes only the nets that they change, with every other net held.
-Run 08, one `make signoff SIGNOFF_FLAGS=--record` from an empty `build/`
-in a fresh clone at commit `9308ea7`, rebuilt 1.0 and then the ECO, and ran
-both sign-off configurations and the project's own checks on each.
-**Release 1.0 ended in SIGNOFF PASS, with every figure equal to runs 06
-and 07.** Release 1.1 met every check and every goal of its plan, but its
-goals check failed on the pending row of run 07's miss, which was still in
-place. With that row removed (commit `bb184d6`, nothing else changed), the
-sign-off command run again on run 08's build gave **SIGNOFF PASS for
-release 1.1, with 13 of 13 faults caught**. The ECO rerouted 62 nets
-against the plan's ceiling of 104, where run 07's full detailed route had
-redrawn 108, and fast hold is back at 1.0's +0.0155 ns. The project's own
-checks passed on both databases. Later commits change documents and
-pending-row text only.
+sites and routes only the nets that they change.
 **Release 1.2, a lower-power implementation of 1.1 for the same die and
-pins, is in development and not signed off.** Its plan (specification,
-Release 1.2 power recovery) takes the power from the clock tree, and at the
-clock-tree stage it draws 48.2 mW of standard-cell power at full load
-against 1.1's 56.8 mW at the same stage. Its first full build draws
-50.8 mW at full load against 1.1's 59.6 (K = 4 at 44.7% and idle at 10.3%
-of it), with DRC and LVS clean, and with the ECO of commit `364e543` it
-meets setup (+0.072 ns) and passes every sign-off check except the model
-comparison's two faults and the record, which only the release run writes. Its timing models are still worse than 1.1's at
-the port paths (`make check-models-power` fails in 424 arcs), so it is no
-drop-in replacement yet; `runs/09_power_recovery.rst` gives its figures
-and the trials on the port paths. `make power` builds it, and `make signoff` builds all three
-releases, but the release run (run 09) has not been made, so the table
-below covers 1.0 and 1.1 only.
+pins, is in development and not signed off.**
+
+Run 09, one `make signoff SIGNOFF_FLAGS=--record` from an empty `build/`
+in a fresh clone at commit `d0c7c80`, built all three releases and ran
+their sign-off configurations and the project's checks:
+
+    SIGNOFF PASS pahrump_demod: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+    SIGNOFF PASS pahrump_demod_dither: 30 passed; not applicable: lock, rebuilt, levels, record
+    SIGNOFF OPEN pahrump_demod_power (not signed off): 29 passed; open: faults; not applicable: lock, rebuilt, levels, record
+
+**Releases 1.0 and 1.1 are signed off**, with every figure equal to run
+08's. Release 1.2 meets timing, both power goals and the project's aim
+(50.8 mW at full load against 1.1's 59.6, 14.8% less), but its timing
+models are worse than 1.1's at the port paths in 424 arcs
+(`make check-models-power`), so it is no drop-in replacement yet, and the
+two faults of that comparison stay open. `runs/09_power_recovery.rst`
+gives the power breakdown, the plan's trials, run 09 and a trial that
+copies 1.1's clock paths to the port registers.
 `doc/release_notes.rst` lists what each release delivers and what stays
-open, `runs/07_dither_eco.rst` holds the ECO's plan, its review and its
-first run, and `runs/08_dither_route.rst` the routing change and run 08.
+open, and `runs/07_dither_eco.rst` and `runs/08_dither_route.rst` hold
+1.1's ECO and its routing.
 
 The RTL of 1.0 is frozen at commit `6a4b6f8` and locked, and 1.1 differs
 from it only by the patch. The die outline that the 54% starting
 utilization gave is 2139.84 x 1345.68 um (2,879,500 um2), with a core of
-2116.80 x 1323.00 um, in both releases.
+2116.80 x 1323.00 um, in all three releases.
 
 ## Targets and results
 
-Figures of run 08 (commit `9308ea7`, with the 1.1 sign-off repeated at
-`bb184d6` after its stale pending row was removed) for both releases.
-Release 1.0's are runs 06 and 07's exactly: the sign-off command's, and
-the project's own checks where marked. `runs/signoff.csv` holds the
-recorded figures of both configurations, and the runs are described in
-`runs/`.
+Figures of run 09 (commit `d0c7c80`) for all three releases: the sign-off
+command's, and the project's own checks where marked. Those of 1.0 and
+1.1 equal runs 06 to 08's. The state column judges the signed-off releases;
+1.2 meets every row but is not signed off (see above).
+`runs/signoff.csv` holds the recorded figures of the three configurations,
+and the runs are described in `runs/`.
 
-| target | limit | release 1.1 (run 08) | release 1.0 (run 08) | state |
-|---|---|---|---|---|
-| throughput at K = 1, 2,048 bins | 1 bin per cycle | 1.0 (bench `test=workload`) | 1.0 | met |
-| latency, every bin and K | at most 23 cycles, identical | 22, spread 0 (bench, K = 1, 2, 4 and 8) | 22, spread 0 | met |
-| core_clk setup, slow corner, 5% OCV | slack >= 0 | +0.045 ns | +0.045 ns | met |
-| hold, fast corner | slack >= 0 | +0.0155 ns | +0.0155 ns | met |
-| scan shift at 25 MHz, both clocks | slack >= 0 | setup +13.53 ns, hold +0.0155 ns | setup +13.53 ns, hold +0.0155 ns | met |
-| phase walk, g = 10, 40 dB, 32 bins, after 1,000 / 10,000 pulses | as an independent dither, 0.18 / 1.22 rad, within the 6% scatter of ten runs | 0.17 / 1.27 rad | 0.34 / 1.66 rad | met in 1.1 |
-| placed cells | about 32,000 estimated, about 45,000 planned after synthesis (specification, cell count) | 45,091 | 45,065 | above the estimate, at the corrected planned size |
-| starting utilization, aspect | 54%, 1.6:1 | 54.0%, core 2116.80 x 1323.00 um (`make check-floorplan-dither`) | the same (`make check-floorplan`) | met |
-| flops behind clock gates | at least 90% | 94.8% (`make check-gating`) | 94.8% | met |
-| idle power / full load | at most 15% | 11.8% (`make check-power`, routed netlist, SPEF, typical) | 11.8% | met |
-| K = 4 power / full load | at most 55% | 45.3% (same run) | 45.3% | met |
-| standard-cell power, full load, K = 4, idle | | 59.6, 27.0 and 7.0 mW over the bench windows (typical), SRAMs apart 10.2, 0.8 and 0.0 mW; the sign-off command's whole workload 52.2 mW with the SRAMs | 59.5, 27.0 and 7.0 mW, SRAMs 10.2, 0.8 and 0.0 mW | |
-| static IR drop per rail | at most 3% | 0.23% (2.80 mV) on VDD, fed at an assumed chip grid | 0.23% (2.80 mV) | met |
-| clock-pin slew at typical | at most 150 ps | 83 ps at worst | 83 ps | met |
-| slew, capacitance and fanout | Liberty's and the kit's limits | no pin over | no pin over | met |
-| signal layers | Metal1 to TopMetal1 | nothing on TopMetal2 (`make check-topmetal2`) | the same | met |
-| router DRC, antenna | clean | 0, 0 | 0, 0 | met |
-| KLayout DRC | clean | 0 markers, main and extra rules (density rules not run) | 0 markers | met |
-| LVS | clean | pass | pass | met |
-| hand-off views | one port list and outline, standing alone | 153 ports, 2139.84 x 1345.68 um in every view, no outside file, pin tables as the LEF (`make check-views`) | the same | met |
-| ECO: cells added, removed, moved, resized | 26, 0, 0, 0 (plan) | 26, 0, 0, 0; the 26 decaps whose sites the inverters took are fill, which the figures leave out | | met |
-| ECO: nets rerouted | at most 104 (plan) | 62: the 52 changed nets and 10 neighbours (run 07: 108) | | met |
+| target | limit | release 1.1 (run 09) | release 1.0 (run 09) | release 1.2 (run 09, not signed off) | state |
+|---|---|---|---|---|---|
+| throughput at K = 1, 2,048 bins | 1 bin per cycle | 1.0 (bench `test=workload`) | 1.0 | 1.0 | met |
+| latency, every bin and K | at most 23 cycles, identical | 22, spread 0 (bench, K = 1, 2, 4 and 8) | 22, spread 0 | 22, spread 0 | met |
+| core_clk setup, slow corner, 5% OCV | slack >= 0 | +0.045 ns | +0.045 ns | +0.072 ns | met |
+| hold, fast corner | slack >= 0 | +0.0155 ns | +0.0155 ns | +0.045 ns | met |
+| scan shift at 25 MHz, both clocks | slack >= 0 | setup +13.53 ns, hold +0.0155 ns | setup +13.53 ns, hold +0.0155 ns | setup +12.77 ns, hold +0.051 ns | met |
+| phase walk, g = 10, 40 dB, 32 bins, after 1,000 / 10,000 pulses | as an independent dither, 0.18 / 1.22 rad, within the 6% scatter of ten runs | 0.17 / 1.27 rad | 0.34 / 1.66 rad | as 1.1 (same RTL) | met in 1.1 |
+| placed cells | about 32,000 estimated, about 45,000 planned after synthesis (specification, cell count) | 45,091 | 45,065 | 45,104 | above the estimate, at the corrected planned size |
+| starting utilization, aspect | 54%, 1.6:1 | 54.0%, core 2116.80 x 1323.00 um (`make check-floorplan-dither`) | the same (`make check-floorplan`) | 54.0% of 1.1's core (`make check-floorplan-power`) | met |
+| flops behind clock gates | at least 90% | 94.8% (`make check-gating`) | 94.8% | 94.8% | met |
+| idle power / full load | at most 15% | 11.8% (`make check-power`, routed netlist, SPEF, typical) | 11.8% | 10.3% | met |
+| K = 4 power / full load | at most 55% | 45.3% (same run) | 45.3% | 44.7% | met |
+| standard-cell power, full load, K = 4, idle | | 59.6, 27.0 and 7.0 mW over the bench windows (typical), SRAMs apart 10.2, 0.8 and 0.0 mW; the sign-off command's whole workload 52.2 mW with the SRAMs | 59.5, 27.0 and 7.0 mW, SRAMs 10.2, 0.8 and 0.0 mW | 50.8, 22.7 and 5.2 mW, SRAMs 10.2, 0.8 and 0.0 mW; workload 45.2 mW with the SRAMs, 39.2 without (goal at most 41.6) | |
+| static IR drop per rail | at most 3% | 0.23% (2.80 mV) on VDD, fed at an assumed chip grid | 0.23% (2.80 mV) | 0.20% (2.43 mV) | met |
+| clock-pin slew at typical | at most 150 ps | 83 ps at worst | 83 ps | 94 ps | met |
+| slew, capacitance and fanout | Liberty's and the kit's limits | no pin over | no pin over | no pin over | met |
+| signal layers | Metal1 to TopMetal1 | nothing on TopMetal2 (`make check-topmetal2`) | the same | nothing on TopMetal2 | met |
+| router DRC, antenna | clean | 0, 0 | 0, 0 | 0, 0 | met |
+| KLayout DRC | clean | 0 markers, main and extra rules (density rules not run) | 0 markers | 0 markers | met |
+| LVS | clean | pass | pass | pass | met |
+| hand-off views | one port list and outline, standing alone | 153 ports, 2139.84 x 1345.68 um in every view, no outside file, pin tables as the LEF (`make check-views`) | the same | the same, with typical and shift models (`checks/views.py --models`) | met |
+| boundary timing against 1.1 (1.2 only) | no arc of the slow and fast models worse than 1.1's by over 0.020 ns, insertion delays within 0.020 ns | | | 424 arcs worse, up to 1.37 ns (`make check-models-power`) | missed in 1.2 |
+| ECO: cells added, removed, moved, resized | 26, 0, 0, 0 (plan) | 26, 0, 0, 0; the 26 decaps whose sites the inverters took are fill, which the figures leave out |   | | met |
+| ECO: nets rerouted | at most 104 (plan) | 62: the 52 changed nets and 10 neighbours (run 07: 108) |   | | met |
 
 Open items stand in `signoff/pending`, by release, as the project's own
-rows. Mutant 102 is undecided in both releases, and the offset estimate's
+rows. Mutant 102 is undecided in every release, and the offset estimate's
 phase walk is given in the specification for each release. 1.0's list
-keeps the dither correlation that 1.1 removes.
+keeps the dither correlation that 1.1 removes. 1.2's list holds the model
+comparison's miss and its two faults, which cannot fail on their own while
+the comparison fails without them.
 
 ## Sign-off
 
