@@ -386,7 +386,12 @@ Release run
 -----------
 
 Run 09 is one ``make signoff SIGNOFF_FLAGS=--record`` from an empty
-``build/`` in a fresh clone at commit ``d0c7c80``, from 01:56 to 06:50.
+``build/`` in a fresh clone at commit ``d0c7c80``, from 01:56 to 07:01
+(5 hours 5 minutes, against the plan's four). 1.2's flow was done by
+03:35, beside 1.0's; the rest went to the three sign-off runs, one after
+another, and the checks after them, which write 1.2's views twice. Trial
+runs took up to eight further threads beside it for part of the time. Its
+make ended with an error only because ``make check-models-power`` fails.
 It built 1.0, the ECO of 1.1 on it and 1.2 beside 1.0's flow, and ran the
 three sign-off configurations and the project's checks on each:
 
@@ -440,7 +445,7 @@ clock power (sign-off)                      18.75 mW            11.78 mW
 IR drop, VDD                                2.80 mV             2.43 mV
 DRC, LVS                                    0, clean            0, clean
 registers, clock gates                      4,322, 83           4,322, 133
-clock buffers, delay buffers, dummy loads   1,377, 105, 228     1,341, 98, 276
+clock buffers, delay buffers, dummy loads   1,377, 105, 228     1,343, 98, 276
 repair buffers, hold cells, tie and port    4,246, 581, 776     4,193, 626, 780
 clock levels to a register, core_clk        13 / 16 / 23        14 / 17 / 24
 (min / median / max)
@@ -449,12 +454,32 @@ placed cells, cell area                     45,091, 714,244     45,104, 683,597
 wire length                                 2,101,266 um        2,084,273 um
 ==========================================  ==================  ==================
 
-The clock buffers of 1.2 draw 12.40 mW at full load against 1.1's 19.87,
-the whole saving: 1.2's tree is as deep as 1.1's, with smaller buffers.
-The power tables of both releases are written by ``make
-power-breakdown-dither`` and ``make power-breakdown-power`` to
-``build/checks/power_tables_1_1.txt`` and ``power_tables_1_2.txt``; the
-groups by unit stand in the first sections of this record.
+The clock buffers of 1.2 draw 12.41 mW at full load against 1.1's 19.87,
+most of the saving: 1.2's tree is as deep as 1.1's, with smaller buffers.
+``make power-breakdown-dither`` and ``make power-breakdown-power`` write
+the power tables of both releases (``build/checks/power_tables_1_1.txt``
+and ``power_tables_1_2.txt``); 1.1's are run 08's to the last digit, and
+1.2's differ from the first build's by the second ECO build's two clock
+buffers (50.780 against 50.775 mW). At full load, by unit:
+
+=======================  ===========  ===========  ===========
+unit (mW, full load)     1.1          1.2          change
+=======================  ===========  ===========  ===========
+front end                9.563        8.669        -0.894
+bin averager             0.962        0.880        -0.082
+differential and offset  23.553       20.715       -2.838
+CORDIC                   9.032        7.560        -1.472
+unwrap                   1.930        1.528        -0.402
+lanes                    9.029        7.305        -1.724
+control                  4.803        3.666        -1.137
+register ring            0.184        0.143        -0.041
+top                      0.509        0.314        -0.195
+total                    59.565       50.780       -8.785
+=======================  ===========  ===========  ===========
+
+In 1.2 the clock network below the gates draws 10.52 mW (1.1: 17.37), the
+clock network above them 3.38 (5.27), the register clock pins 13.95
+(13.99) and the combinational logic 15.10 (15.31).
 
 A tree on 1.1's port paths
 --------------------------
