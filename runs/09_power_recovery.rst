@@ -501,8 +501,9 @@ in 1.1, where 1.2's tree builder works below it. The port chains, end
 cells and scan chain ends were copied as in the boundary trials. The
 scripts are on branch ``boundary-tree`` (``flow/power/boundary``), run by
 hand on 1.2's placement and not in the flow. At the tree stage, with
-placement parasitics, every port register arrives exactly at 1.1's time at
-both corners, the ring's sinks too, and the latest ``core_clk`` register
+placement parasitics on both databases (1.1's final one read the same
+way), every port register arrives exactly at 1.1's time at both corners,
+the ring's sinks too, and the latest ``core_clk`` register
 within 0.018 ns of 1.1's after the buffers above 115 late registers were
 upsized. Setup is -0.126 ns and hold +0.048 ns at that stage.
 
