@@ -515,17 +515,17 @@ expected, under the aim of 53.6 but with little room.
 
 Routed without the ECO, the copy does not hold to 0.020 ns:
 
-=====================================  ==================  ==================
-routed database                        port registers      model comparison
-                                       within 0.020 ns     against 1.1
-                                       of 1.1, slow / fast
-=====================================  ==================  ==================
-1.2 as built (with the ECO)            35 / 67 of 192      424 arcs
-copied paths                           69 / 140 of 208     339 arcs
-copied paths, 1.1's non-default rule   54 / 202 of 208     271 arcs
+=====================================  ====================  ================
+routed database                        port registers        model comparison
+                                       within 0.020 ns of    against 1.1
+                                       1.1, slow / fast
+=====================================  ====================  ================
+1.2 as built (with the ECO)            35 / 67 of 192        424 arcs
+copied paths                           69 / 140 of 208       339 arcs
+copied paths, 1.1's non-default rule   54 / 202 of 208       271 arcs
 on its 60 clock nets that had it,
 no hold repair at the inputs
-=====================================  ==================  ==================
+=====================================  ====================  ================
 
 1.2 as built ends its scan chains on other registers than 1.1, so 192 of
 its port registers are 1.1's. The ``adc_data`` registers arrive within
