@@ -134,7 +134,9 @@ port            value       notes
 Each reset must be held low for at least 160 ns with both clocks running.
 The block releases each reset through its own synchronizer, so the chip
 needs no reset synchronizer of its own for it. The two resets may be
-asserted alone or together.
+asserted alone or together. Outside a reset, ``ring_clk`` may stop at any
+time and ``core_clk`` between pulses, as the specification gives under
+Clocks and resets.
 
 The block's port constraints assume these boundary figures, which the chip
 must meet:

@@ -73,10 +73,10 @@ tdata bits     content
 ``m_axis_tlast`` is high with the beat of bin N - 1 and low in every other
 cycle. ``m_axis_tvalid`` is low between pulses and during a core reset.
 ``m_axis_tdata`` is only meaningful with ``m_axis_tvalid``. Between beats
-it holds the last beat, with one exception: a core reset that lands while a
-beat is in the output stage lets that beat's data reach ``m_axis_tdata``
-with ``m_axis_tvalid`` low. It is not reset, so it is unknown until the
-first beat after power-up.
+it holds the last beat, with one exception: a core reset that asserts in
+the cycle before the framer would sample a beat leaves that beat's data on
+``m_axis_tdata`` with ``m_axis_tvalid`` low. It is not reset, so it is
+unknown until the first beat after power-up.
 
 The latency is 22 cycles for every bin and every K. If bin b's closing word
 is sampled at edge E0, the framer samples its beat at E22. At full valid,
@@ -153,17 +153,20 @@ bits     field                  meaning
 [36:21]  ``dropped_triggers``   triggers ignored since the core reset, saturates at 65,535
 [37]     ``busy``               a pulse is running
 [39:38]  ``mode``               mode of the next pulse: 0 priming, 1 seeding, 2 tracking
-[40]     ``config_pending``     an update is written and not yet adopted
+[40]     ``config_pending``     an update is pending, from the update until its handshake
+                                ends; an update is refused while this bit is set
 [41]     ``update_refused``     an update was refused since the last capture
 [63:42]                         zero
 =======  =====================  ===========================================================
 
 Bits [39:0] come from the core through a handshake, and a capture shows
 them as they were in one core cycle. A change in the core is seen by a
-capture that comes at least 16 ``ring_clk`` periods later. ``mode`` is the
-mode with the current working configuration, so an update adopted with the
-next trigger can still make that pulse a priming pulse. After a ring reset
-the mirror reads zero until the first transfer from the core arrives.
+capture that comes at least 16 ``ring_clk`` periods later. Around a reset
+of either domain the 16 periods count from its release, plus three cycles
+of that reset's clock. Until then a capture can show the status from
+before the reset, or zero after a ring reset. ``mode`` is the mode with
+the current working configuration, so an update adopted with the next
+trigger can still make that pulse a priming pulse.
 
 Resets
 ------
@@ -243,10 +246,16 @@ trigger one cycle before the minimum interval           ignored and counted, sin
 ``ring_update`` and ``ring_shift`` at one edge          both act, the update takes the register before the shift
 ring control at the 1st or 2nd edge after a ring reset  ignored
 ring reset while an update is pending                   withdrawn if not yet adopted, unless the core accepts a
-                                                        trigger within three ``core_clk`` cycles of the reset, in
-                                                        which case it is adopted whole
+                                                        trigger word sampled at or before the first ``core_clk``
+                                                        edge after ``ring_rst_n`` falls, in which case it is
+                                                        adopted whole
 core reset during a pulse                               the pulse ends at once, with no ``tlast``, and the next pulse
                                                         is priming
+core reset just after an adopting trigger               if the reset asserts less than one ``ring_clk`` period plus
+                                                        two ``core_clk`` periods after the trigger word's edge, the
+                                                        update can stay pending, and the first trigger after the
+                                                        reset then adopts it again, whole; ``config_pending`` shows
+                                                        which happened
 SRAM read and write on one lane in one cycle            the read goes first, the write one cycle later
 ``adc_valid`` low during the gate delay                 D counts words, so bin 0 closes later, latency stays 22
 ``adc_valid`` low in the middle of a bin                the bin still sums K words and closes later, latency stays 22

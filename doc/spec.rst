@@ -22,6 +22,9 @@ All words are two's complement unless marked unsigned. ``rnd(x, s)`` is
 division by 2^s rounded half up, ``floor((x + 2^(s-1)) / 2^s)`` for s >= 1
 and ``x`` for s = 0. ``satN(x)`` clips x to the N-bit signed range
 [-2^(N-1), 2^(N-1) - 1]. Every saturation acts on the rounded result.
+Bits are dropped without ``rnd()`` in two places only. One is the
+CORDIC's shifts, whose error the guard bits bound. The other is the
+dithered step of the offset estimate, whose expected value is exact.
 
 A *word* is one ``core_clk`` cycle with ``adc_valid`` high. Edge E0 is the
 ``core_clk`` rising edge that samples a word into the ADC port register, and
@@ -255,9 +258,11 @@ The table gives the rms walk in radians after 1,000 and after 10,000
 tracked pulses from a core reset, for release 1.0. Each figure is
 the mean over 10 runs (seeds 1 to 10) of the rms over 32 bins of the
 unwrapped phase less a floating-point exponential average of the same
-integer products. Every bin has ``|v|`` = 4,000 and a constant differential
-phase, uniform in +-0.5 rad per pulse, to which 1e-6 rad is added on every
-pulse as a slow drift of the offset. The SNR is ``|v|^2 / (2 sigma^2)``
+integer products. The average E is seeded with the seeding pulse's
+product. Each tracking pulse adds the angle of P conj(E) to the reference
+phase, and E then moves by (P - E) 2^-g. Every bin has ``|v|`` = 4,000
+and a constant differential phase, uniform in +-0.5 rad per pulse, to
+which 1e-6 rad is added on every pulse as a slow drift of the offset. The SNR is ``|v|^2 / (2 sigma^2)``
 for complex noise of sigma per component. The figure of one run scatters
 by up to 18% (one standard deviation), so the mean of ten is good to about
 6%.
@@ -526,6 +531,12 @@ assert asynchronously and release through a two-stage synchronizer in their
 own domain. Each reset must be held low for at least four ``ring_clk``
 periods (160 ns) with both clocks running.
 
+Outside a reset of either domain, ``ring_clk`` may stop at any time and
+``core_clk`` between pulses. The block keeps its state and resumes when
+the clock returns, and the status bound (Configuration and status
+crossing) counts from the restart. A clock that stops and restarts must do so without a high or low
+phase shorter than the clock's own.
+
 Resets
 ~~~~~~
 
@@ -550,13 +561,18 @@ running pulse          ends at once, ``m_axis_tvalid`` falls with  continues unc
                        the reset and the pulse gets no ``tlast``
 afterwards             the next accepted pulse is priming, and an  a pending update not yet adopted is
                        update still pending is adopted with it     withdrawn, unless the core accepts a
-                                                                   trigger within three ``core_clk`` cycles
-                                                                   of the reset, when it is adopted whole
+                                                                   trigger word sampled at or before the
+                                                                   first ``core_clk`` edge after
+                                                                   ``ring_rst_n`` falls, when it is
+                                                                   adopted whole
 =====================  ==========================================  ==========================================
 
 Note that a configuration the core had already adopted goes back to the
 defaults with a core reset and has to be written again over the ring,
-because the holding register is no longer pending.
+because the holding register is no longer pending. A core reset less than
+one ``ring_clk`` period plus two ``core_clk`` periods after the adopting
+trigger can leave the update pending. The first trigger after the reset
+then adopts it again, whole, and ``config_pending`` shows which happened.
 
 Each reset must be held low for at least four ``ring_clk`` periods
 (160 ns) with both clocks running. Assertion clears the registers at once,
@@ -607,7 +623,13 @@ trip and the first half of the next. We count a synchronized edge as
 acting within four cycles of the receiving clock, one more than the three
 edges above to cover the register that loads on it, so a round trip takes
 at most 8 ``ring_clk`` plus 8 ``core_clk`` cycles (387 ns) and the whole
-bound is about 560 ns, under 16 ``ring_clk`` periods.
+bound is about 560 ns, under 16 ``ring_clk`` periods. Around a reset of
+either domain the 16 periods count from its release, plus three cycles of
+that reset's clock. Until then a capture can show the status from before
+the reset, or zero after a ring reset: a ring reset clears the mirror and
+the ring side of the status handshake, and the first transfer after it can
+carry a snapshot taken before the reset, while a core reset drops the
+core's request.
 
 Neither word is ever cleared by the reset of the domain that writes it. A
 reset ends a transfer by dropping its request and leaves the word as it
