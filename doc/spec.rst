@@ -534,8 +534,9 @@ periods (160 ns) with both clocks running.
 Outside a reset of either domain, ``ring_clk`` may stop at any time and
 ``core_clk`` between pulses. The block keeps its state and resumes when
 the clock returns, and the status bound (Configuration and status
-crossing) counts from the restart. A clock that stops and restarts must do so without a high or low
-phase shorter than the clock's own.
+crossing) and the 65 ns between an update and the trigger that adopts it
+count from the restart. A clock that stops and restarts must do so
+without a high or low phase shorter than the clock's own.
 
 Resets
 ~~~~~~
